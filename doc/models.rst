@@ -286,18 +286,28 @@ The RTL was written beside the models, and follows their rules as listed here. T
    * - A WR is done when its data has left
      - Followed. The back end sets the write-done bit in the cycle after the second beat is shown on ``be_wr``.
    * - A one-domain reset keeps the crossing registers
-     - Not followed. Both sides of each command FIFO are cleared, in turn: the queues take no burst until the
-       ``mclk`` side is running, drained and sees the ``fclk`` side up, and the fabric side clears its write side
-       while its ports are closed. The retire pointers' Gray registers hold their value through an ``mclk`` reset
-       until the ports have closed. The model's traces for an ``mclk`` reset are blocked by this gating. For an
-       ``fclk`` reset the pointer and the ``fclk`` state cross through separate synchronizers, so for about one
-       ``mclk`` cycle the queues could take a stale FIFO word. This is an open item.
+     - Followed in effect. The retire pointers hold through an ``mclk`` reset until the ports have closed, and the
+       command FIFO's write pointer holds through an ``fclk`` reset until the ``fclk`` side sees ``mclk_run`` or
+       ``mclk_drained`` low. Each is cleared after that, instead of only at power-on. After its own reset or flush
+       the FIFO's read side takes no word until it has seen the write pointer cleared, so old bursts are dropped by
+       clearing both pointers rather than by reading them out. The FIFO's read pointer is still cleared at once by
+       an ``mclk`` reset, which can only upset the full flag of a port that is closing and whose words are all
+       dropped.
    * - Opening after a reset is a handshake
      - Followed in the form above: ports open after the register copy, ``mclk`` running and drained, and all old
        requests answered.
    * - One owner per bank hold, hand-over in turn, refresh first
      - Partly. Holds never mask starved entries, ties between ports go round robin, and urgent maintenance wins over
        every port. Two starved entries on one bank therefore compete in P2 instead of owning the hold in turn.
+
+A zero-delay simulation cannot show the crossing hazards, because there every synchronizer takes the same number of
+edges. The crossing run (``tb/crossing.sh``, not part of CI) builds the bench with the ``mclk`` copy of ``fclk_rst_n``
+one edge later than the other synchronizers, as a first stage that resolves to the old value makes it, and checks in
+every command FIFO that the read side takes only words that were written and not yet taken. The third reset of
+``reset=fclk`` asserts 50 ps before an ``fclk`` edge while every FIFO is empty. The run passes ``reset=fclk`` and
+``reset=mclk``. Its self-test clears the FIFO's write pointer at its own reset, and all four queues then take a
+stale word at that reset. Those words are flushed before the picker can take them, so the bench's checks at the
+ports do not see them.
 
 Findings
 ========

@@ -256,6 +256,11 @@ module msch
   assign pick_enable = fclk_up_mclk && mclk_drained;
   assign queue_accept = mclk_run && mclk_drained && fclk_up_mclk;
 
+  // queues stopped, as seen in fclk
+  logic queue_stopped_fclk;
+
+  assign queue_stopped_fclk = !mclk_run_fclk || !mclk_drained_fclk;
+
   // scheduler
   logic [NUM_PORTS-1:0] queue_in_valid;
   logic [NUM_PORTS-1:0] queue_in_ready;
@@ -583,6 +588,7 @@ module msch
       .w_valid(fifo_w_valid),
       .w_ready(fifo_w_ready),
       .w_data(fifo_w_data),
+      .w_read_stopped(queue_stopped_fclk),
       .rclk(mclk_int),
       .rrst_n(mclk_rst_n_sync && !mclk_flush),
       .r_valid(fifo_r_valid),

@@ -2,7 +2,9 @@
 // the word and advances the write pointer at the same wclk edge. The pointer
 // reaches the read side through msch_sync, so the word shows r_valid after the
 // second rclk edge that follows its write, with r_data read straight from the
-// storage flops.
+// storage flops. A write-side reset clears the pointer only once the read side
+// is seen stopped, and the read side waits for that cleared pointer after its
+// own reset.
 module msch_async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8
@@ -12,6 +14,7 @@ module msch_async_fifo #(
   input  logic             w_valid,
   output logic             w_ready,
   input  logic [WIDTH-1:0] w_data,
+  input  logic             w_read_stopped,
   input  logic             rclk,
   input  logic             rrst_n,
   output logic             r_valid,
@@ -35,11 +38,7 @@ module msch_async_fifo #(
   logic [POINTER_BITS-1:0] full_pattern;
   logic                    write_enable;
   logic                    read_enable;
-
-  // Each side resets only its own pointer. Both sides must stay in reset until
-  // each has seen the other's cleared pointer through its synchronizer. After a
-  // lone reset of one side the pointers disagree, and the FIFO delivers stale
-  // words and can overwrite unread ones until both sides are reset together.
+  logic                    write_clear_seen;
 
   // write side
   assign full_pattern = read_gray_synced ^ {2'b11, {(POINTER_BITS - 2){1'b0}}};
@@ -50,10 +49,20 @@ module msch_async_fifo #(
   always_ff @(posedge wclk) begin
     if (!wrst_n) begin
       write_binary <= '0;
-      write_gray <= '0;
     end else if (write_enable) begin
       write_binary <= write_binary_next;
+    end
+  end
+
+  // The Gray register has no reset. It keeps its value through a write-side
+  // reset until w_read_stopped shows that the read side takes no word, because
+  // a clear of several bits seen by a running read side would show it words
+  // that were never written.
+  always_ff @(posedge wclk) begin
+    if (write_enable) begin
       write_gray <= write_binary_next ^ (write_binary_next >> 1);
+    end else if (!wrst_n && w_read_stopped) begin
+      write_gray <= '0;
     end
   end
 
@@ -72,7 +81,7 @@ module msch_async_fifo #(
   );
 
   // read side
-  assign r_valid = rrst_n && (read_gray != write_gray_synced);
+  assign r_valid = rrst_n && write_clear_seen && (read_gray != write_gray_synced);
   assign read_enable = r_valid && r_ready;
   assign read_binary_next = read_binary + POINTER_BITS'(1);
   assign r_data = storage[read_binary[ADDRESS_BITS-1:0]];
@@ -94,5 +103,15 @@ module msch_async_fifo #(
     .d(write_gray),
     .q(write_gray_synced)
   );
+
+  // The write side may clear its pointer after the read side has left its own
+  // reset, so no word is taken until the cleared pointer has been seen.
+  always_ff @(posedge rclk) begin
+    if (!rrst_n) begin
+      write_clear_seen <= 1'b0;
+    end else if (write_gray_synced == '0) begin
+      write_clear_seen <= 1'b1;
+    end
+  end
 
 endmodule

@@ -593,6 +593,7 @@ module msch_tb;
   endtask
 
   `include "msch_tb_tests.svh"
+  `include "msch_tb_schedule.svh"
 
   initial begin
     int seed;

@@ -385,7 +385,7 @@ module msch_tb_dram
       OP_REFPB: begin
         if (bank_open[bank]) fail($sformatf("REFPB to open bank %0d", bank));
         spacing(t_pre[bank], F_RP, "tRP", $sformatf("REFPB to bank %0d", bank));
-        refresh_seen(1, bank);
+        refresh_seen(1, inject_now("refpb_bank") ? bank ^ 1 : bank);
         t_refpb[bank] = mclk_cycle;
       end
       default: ;

@@ -946,6 +946,8 @@ package msch_tb_pkg;
       write_partial[port] = 0;
     end
     fclk_grace_end = mclk_cycle + FCLK_RESET_GRACE;
+    // A synchronizer made late in the crossing run stops the picker one cycle later.
+    if ($test$plusargs("late_sync")) fclk_grace_end++;
     fclk_purge_pending = 1;
   endfunction
 

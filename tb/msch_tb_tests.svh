@@ -312,7 +312,10 @@
     wait_reopen();
     wait_mclk(300);
 
-    // a pulse shorter than a cycle while WR data is due
+    // a pulse shorter than a cycle while WR data is due, with t_rfcab below
+    // t_wrp so that the recovery waits out write recovery instead
+    set_register(REG_TIMING_REF, {6'd0, 10'd24, 6'd0, 10'd30});
+    wait_settled();
     condition = 0;
     for (int waited = 0; waited < 4000 && !condition; waited++) begin
       @(posedge mclk);
@@ -335,12 +338,13 @@
     check_register(REG_TIMING_TURN);
     if (stat_error_reads == 0 || stat_error_writes == 0)
       fail($sformatf("the resets cut short %0d reads and %0d writes, both are needed", stat_error_reads, stat_error_writes));
-    finish_test("three mclk resets in traffic (between read beats, write beats with a command held, a short pulse with WR data due), error answers, PREA, copy of t_refi and t_wdata");
+    finish_test("three mclk resets in traffic (between read beats, write beats with a command held, a short pulse with WR data due and t_rfcab below t_wrp), error answers, PREA, copy of t_refi and t_wdata");
   endtask
 
   task automatic reset_fclk();
     int refreshes;
     bit condition;
+    int race_reads [PORTS];
     watchdog_ns = 30000.0;
     set_register(REG_REFRESH, refresh_value(1000, 0, 1));
     wait_settled();
@@ -378,9 +382,25 @@
     wait_fclk(20);
     #0.7 fclk_rst_n = 1;
     wait_mclk(800);
+
     traffic_on = 0;
     wait_drained();
-    finish_test("two fclk resets in traffic (WR data due, between read beats), WR data and refresh through the reset, drain before ready");
+
+    // One read per port on an idle channel, then the reset 50 ps before an fclk edge once all four are queued. The
+    // command FIFOs are empty, and their write sides take the reset in the same mclk cycle as the mclk side sees it.
+    for (int port = 0; port < PORTS; port++) begin
+      race_reads[port] = plan(port, 0, make_addr(port, traffic_row_base, port, 8), 0, 0, 24'd0, 0);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      while (rq_accept_ns[race_reads[port]] == 0.0 || mclk_cycle < entry_bound(race_reads[port])) @(posedge mclk);
+    end
+    @(posedge fclk);
+    #1.2 fclk_rst_n = 0;
+    wait_fclk(20);
+    #0.7 fclk_rst_n = 1;
+    wait_mclk(800);
+    wait_drained();
+    finish_test("three fclk resets (in traffic with WR data due, in traffic between read beats, idle 50 ps before an fclk edge with a read just queued on each port), WR data and refresh through the reset, drain before ready");
   endtask
 
   task automatic reset_rclk();
@@ -442,7 +462,9 @@
     wait_drained();
     if (starve_checked != 2) fail($sformatf("%0d of 2 starved requests checked", starve_checked));
     test_page_streams();
-    finish_test("class-0 read behind a class-3 page-hit stream to its bank, class-0 write behind class-3 reads of eight banks, starvation bound and refresh spacing; page-hit streams of every port to four banks each under the closed-page policy keep their rows open");
+    test_page_entries();
+    test_tie_order();
+    finish_test("class-0 read behind a class-3 page-hit stream to its bank, class-0 write behind class-3 reads of eight banks, starvation bound and refresh spacing; page-hit streams of every port to four banks each under the closed-page policy keep their rows open, and so does a single hit in each queue entry of every port; equal page hits of the four ports issue oldest first");
   endtask
 
   // Closed-page policy: every port streams page hits to four banks of its
@@ -666,10 +688,7 @@
     set_register(REG_PAGE, 32'd1);
     wait_mclk(800);
     set_register(REG_PAGE, 32'd0);
-    set_register(REG_REFRESH, refresh_value(219, 1, 1));
-    wait_mclk(1500);
-    set_register(REG_REFRESH, refresh_value(219, 1, 0));
-    wait_mclk(500);
+    test_per_bank_refresh();
     set_register(REG_REFRESH, refresh_value(700, 0, 1));
     set_register(REG_QOS, 32'h0000_7654);
     set_register(REG_STARVE, 32'h0102_0304);
@@ -682,7 +701,7 @@
     foreach (reg_shadow[address]) check_register(address);
     check_register(REG_STATUS);
     test_wdata_change();
-    finish_test("defaults, read-back with unused bits, unmapped and read-only addresses, address bits 1:0, back-to-back requests, copy_pending, timing, page, per-bank refresh, refresh off, QoS and starvation writes in traffic, t_wdata 4, 31, 9 and 10 set between bursts of writes");
+    finish_test("defaults, read-back with unused bits, unmapped and read-only addresses, address bits 1:0, back-to-back requests, copy_pending, timing, page, 17 per-bank refreshes, refresh off, QoS and starvation writes in traffic, t_wdata 4, 31, 9 and 10 set between bursts of writes");
   endtask
 
   // t_wdata changed between bursts of writes, with no WR waiting for its
