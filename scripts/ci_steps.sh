@@ -1,32 +1,75 @@
 #!/usr/bin/env bash
-# Runs the CI steps in order, each with its log under build/ci, and ends on one closing line.
+# Runs the CI steps, each with its log under build/ci, and ends on one closing line.
 set -u
 mkdir -p build/ci
 passed=0
 failed=0
 
+report() {
+  local name=$1
+  local status=$2
+  local seconds=$3
+  local log=build/ci/$name.log
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $seconds s"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED in $seconds s; last lines of $log:"
+    tail -25 "$log"
+  fi
+  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF |^selftest: " "$log" || true
+}
+
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
   local start=$SECONDS
   echo "ci: $name: $*"
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
-    tail -25 "$log"
-  fi
-  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF " "$log" || true
+  "$@" > "build/ci/$name.log" 2>&1
+  report "$name" $? $((SECONDS - start))
 }
 
-jobs=${NUM_CORES:-8}
-step function signoff run signoff/msch.toml -j "$jobs" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci-function
-step global-place make global-place NUM_CORES="$jobs"
-step floorplan-check make global-place-check NUM_CORES="$jobs"
-step early make global-place-early NUM_CORES="$jobs"
+# Core split. The function checks need only the sources, so they run in the
+# background beside the flow steps, on a quarter of the cores.
+cores=${NUM_CORES:-8}
+function_jobs=${CI_FUNCTION_JOBS:-$((cores / 4 > 2 ? cores / 4 : 2))}
+flow_jobs=$((cores - function_jobs > 1 ? cores - function_jobs : 1))
+checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
+function_out=build/signoff/ci-function
+
+# Function checks, then the bench's own fault cases on the bench they built
+rm -f build/ci/function.result build/ci/bench-selftest.result
+echo "ci: function: signoff run --only $checks -j $function_jobs, in the background"
+echo "ci: bench-selftest: tb/selftest.sh, after the function checks"
+(
+  start=$SECONDS
+  signoff run signoff/msch.toml -j "$function_jobs" --only "$checks" --out "$function_out" > build/ci/function.log 2>&1
+  echo "$? $((SECONDS - start))" > build/ci/function.result
+  start=$SECONDS
+  tb/selftest.sh "$function_out/bench/obj/bench" > build/ci/bench-selftest.log 2>&1
+  echo "$? $((SECONDS - start))" > build/ci/bench-selftest.result
+) &
+background=$!
+trap 'kill "$background" 2>/dev/null' INT TERM
+
+# Flow steps
+step global-place make global-place NUM_CORES="$flow_jobs"
+step floorplan-check make global-place-check NUM_CORES="$flow_jobs"
+step early make global-place-early NUM_CORES="$flow_jobs"
+
+# Background results; a missing result counts as a failure
+wait "$background"
+for name in function bench-selftest; do
+  if [ -r "build/ci/$name.result" ]; then
+    read -r status seconds < "build/ci/$name.result"
+  else
+    status=1
+    seconds=0
+    echo "ci: $name left no result" >> "build/ci/$name.log"
+  fi
+  report "$name" "$status" "$seconds"
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
