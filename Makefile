@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include model/model.mk
+include tests/reset/reset.mk
 
 # bench on the RTL, as sign-off runs it
 test:
