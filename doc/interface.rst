@@ -237,7 +237,8 @@ Scheduling
 The scheduler issues at most one command per ``mclk`` cycle. Among the bursts waiting in the queues it prefers, in
 this order: a burst past its port's starvation limit, a higher class, a page hit (a burst whose bank has its row
 open), and the older burst. The class of a burst is its request's ``P_cmd_qos``, unless the port's class is forced in
-the QOS register.
+the QOS register. Ages are compared in units of 16 ``mclk`` cycles, so bursts of different ports that entered their
+queues within one such unit count as equally old, and the tie goes to the ports in turn.
 
 The starvation limit of a port counts the age of its waiting bursts in units of 16 ``mclk`` cycles. Once a burst has
 waited longer than its limit, no other command is issued to its bank until it has issued, and a column command of the
