@@ -45,6 +45,7 @@ export POST_MACRO_PLACE_TCL = $(MSCH_ROOT)/flow/pins.tcl
 export MACRO_ROWS_HALO_X = 4.0
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(MSCH_ROOT)/flow/tapcell.tcl
+export POST_TAPCELL_TCL = $(MSCH_ROOT)/flow/clock_cells.tcl
 export PDN_TCL = $(MSCH_ROOT)/flow/pdn.tcl
 
 # routing layers: signals M2 to M7 (M1 inside cells), supply straps M8 and M9
@@ -60,3 +61,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Global placement can leave a driver in a channel beside the 34 um write-buffer macros, more than the default
 # 27 um from the nearest row. Allow 54 um in each direction.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+
+# scan-enable tree and scan chains, built on the global placement ahead of repair
+export PRE_RESIZE_TCL = $(MSCH_ROOT)/flow/global_place_after.tcl
+
+# Clock tree: clock wires estimated on M5, SLVT buffers. The port budgets follow the built tree, so the SDC is
+# read again after it, ahead of timing repair.
+export PRE_CTS_TCL = $(MSCH_ROOT)/flow/cts_setup.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MSCH_ROOT)/flow/post_cts.tcl
+export MSCH_FLOW_SDC = $(MSCH_ROOT)/constraints/msch_flow.sdc
+export HOLD_SLACK_MARGIN = 20
+
+# final report: M8 and M9 resistance, which the platform leaves out
+export PRE_FINAL_REPORT_TCL = $(MSCH_ROOT)/flow/final_rc.tcl

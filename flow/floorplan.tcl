@@ -1,6 +1,7 @@
 # Floorplan: scan flops first, then the outline from the synthesized area
 
 source $::env(MSCH_ROOT)/flow/scan_swap.tcl
+source $::env(MSCH_ROOT)/flow/scan_enable_tree.tcl
 
 # cell and macro area of the scan netlist
 set block [ord::get_db_block]

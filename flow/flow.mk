@@ -18,8 +18,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # ORFS does not see the hook scripts or the sourced SDC files as prerequisites: remove the stage results that
 # are older than them, so that the stage runs again.
-FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
-  flow/tapcell.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/scan_enable_tree.tcl flow/macros.tcl flow/pins.tcl \
+  flow/tapcell.tcl flow/clock_cells.tcl flow/pdn.tcl
 define drop_stale
 	@if [ -e $(FLOW_RESULTS)/$(1) ] && [ -n "$$(find $(2) -newer $(FLOW_RESULTS)/$(1))" ]; then \
 	  echo "flow: $(1) is older than $$(find $(2) -newer $(FLOW_RESULTS)/$(1) | head -3 | tr '\n' ' ')"; \
@@ -27,14 +27,15 @@ define drop_stale
 	fi
 endef
 
-# Run one ORFS target with its log under the work folder; show the log's end on failure.
+# Run one ORFS target (the second argument, else the stage's name) with its log under the work folder; show the
+# log's end on failure.
 define orfs_stage
 	@mkdir -p $(FLOW_WORK)
 	@echo "flow: $(1), log $(FLOW_WORK)/$(1).log"
-	@TMPDIR=/tmp $(ORFS) $(1) > $(FLOW_WORK)/$(1).log 2>&1 || { tail -40 $(FLOW_WORK)/$(1).log; exit 1; }
+	@TMPDIR=/tmp $(ORFS) $(or $(2),$(1)) > $(FLOW_WORK)/$(1).log 2>&1 || { tail -40 $(FLOW_WORK)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-report floorplan-check early power-sources ir-estimate
+.PHONY: synth floorplan place place-report floorplan-check early power-sources ir-estimate cts global-route route final
 
 synth:
 	$(call drop_stale,1_synth.sdc,constraints/*.sdc,1_synth.odb 1_synth.sdc)
@@ -44,8 +45,27 @@ floorplan: synth
 	$(call drop_stale,2_1_floorplan.odb,$(FLOORPLAN_INPUTS),2_*)
 	$(call orfs_stage,floorplan)
 
+# global placement, then scan stitching, repair and detailed placement
 place: floorplan
+	$(call drop_stale,3_4_place_resized.odb,flow/global_place_after.tcl flow/scan_stitch.tcl,3_4_* 3_5_* 3_place.*)
 	$(call orfs_stage,place)
+
+# clock trees, then timing repair against the port budgets of the built tree
+cts: place
+	$(call drop_stale,4_1_cts.odb,flow/cts_setup.tcl flow/post_cts.tcl constraints/*.sdc,4_* 5_* 6_*)
+	$(call orfs_stage,cts)
+
+# Global routing alone, where congestion and timing are judged before detailed routing starts
+global-route: cts
+	$(call orfs_stage,global-route,$(abspath $(FLOW_RESULTS))/5_1_grt.odb)
+
+route: global-route
+	$(call orfs_stage,route)
+
+# fill, final report and GDS
+final: route
+	$(call drop_stale,6_1_fill.odb,flow/final_rc.tcl,6_*)
+	$(call orfs_stage,finish)
 
 # utilization, Vt mix and worst slack per clock at SS, in each mode
 place-report: place

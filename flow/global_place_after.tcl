@@ -1,0 +1,2 @@
+# scan chains by location, on the global placement
+source $::env(MSCH_ROOT)/flow/scan_stitch.tcl
