@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include model/model.mk
 include tests/reset/reset.mk
+include tests/scan/scan.mk
 
 # bench on the RTL, as sign-off runs it
 test:

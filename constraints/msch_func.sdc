@@ -58,6 +58,10 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 5000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
+# scan outputs, west edge: gated low by scan_en in functional operation
+set_output_delay {*}$register -max 5000 [get_ports scan_out*]
+set_output_delay {*}$register -min 0 [get_ports scan_out*]
+
 # Each reset asserts asynchronously and is released by a synchronizer in every domain it reaches. Bound the
 # path to the fastest clock period and drop the removal check, which the synchronizer makes irrelevant.
 set resets [get_ports {mclk_rst_n fclk_rst_n rclk_rst_n}]

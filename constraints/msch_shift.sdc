@@ -30,16 +30,30 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 source /opt/signoff/sdc.tcl
 
-# every other port is driven and strobed by the tester on tclk, half a period each side
+# scan chains, west edge, tclk: the tester drives scan_in and strobes scan_out half a period from the edge
 set tester [at_mean_arrival tclk]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$tester -max 5000 $scan_inputs
+set_input_delay {*}$tester -min 0 $scan_inputs
+set_output_delay {*}$tester -max 5000 $scan_outputs
+set_output_delay {*}$tester -min 0 $scan_outputs
+
+# every other port is driven and strobed by the tester on tclk in the same way
 set held {mclk fclk rclk tclk test_mode scan_en mclk_rst_n fclk_rst_n rclk_rst_n}
 set tester_inputs {}
 foreach port [all_inputs] {
-  if {[get_name $port] ni $held} {
+  if {[get_name $port] ni $held && ![string match scan_in* [get_name $port]]} {
     lappend tester_inputs $port
+  }
+}
+set tester_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_name $port]]} {
+    lappend tester_outputs $port
   }
 }
 set_input_delay {*}$tester -max 5000 $tester_inputs
 set_input_delay {*}$tester -min 0 $tester_inputs
-set_output_delay {*}$tester -max 5000 [all_outputs]
-set_output_delay {*}$tester -min 0 [all_outputs]
+set_output_delay {*}$tester -max 5000 $tester_outputs
+set_output_delay {*}$tester -min 0 $tester_outputs

@@ -53,9 +53,11 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# placement
+# Placement. The placer's timing-driven mode stalled for over ten minutes in its first repair_design, where the
+# same repair on a finished placement takes two, so timing is left to the repair after global placement and
+# after the clock tree.
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Global placement can leave a driver in a channel beside the 34 um write-buffer macros, more than the default

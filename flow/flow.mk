@@ -109,7 +109,9 @@ global-place:
 
 # the global placement legalized, since the pin channels are only kept clear by legalization
 global-place-legal: global-place
-	@if [ $(CI_FLOW_RESULTS)/3_ci_legal.odb -nt $(CI_FLOW_RESULTS)/3_3_place_gp.odb ]; then \
+	@if [ $(CI_FLOW_RESULTS)/3_ci_legal.odb -nt $(CI_FLOW_RESULTS)/3_3_place_gp.odb ] \
+	  && [ $(CI_FLOW_RESULTS)/3_ci_legal.odb -nt flow/scan_stitch.tcl ] \
+	  && [ $(CI_FLOW_RESULTS)/3_ci_legal.odb -nt flow/legalize.tcl ]; then \
 	  echo "flow: legal placement is up to date"; \
 	else \
 	  MSCH_GP_ODB=$(CI_FLOW_RESULTS)/3_3_place_gp.odb MSCH_LEGAL_ODB=$(CI_FLOW_RESULTS)/3_ci_legal.odb \

@@ -15,11 +15,16 @@ except ImportError:
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
-BAD_CASE = ROOT / "tests" / "cases" / "check_floorplan_bad"
+CASES = ROOT / "tests" / "cases"
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.02
 CHANNEL_MIN_UM = 3.5
 STRAP_GAP_MAX_UM = 35.0
+CHAIN_COUNT = 16
+CHAIN_BALANCE = 0.05
+CLOCK_MUX = re.compile(r"u_(mclk|fclk|rclk)_mux\.u_mux")
+# msch_sync's first stage, as synthesis names it (stage1 or stage1[N], then the cell suffix)
+FIRST_STAGE = re.compile(r"_sync\.stage1(\\?\[\d+\\?\])?\$")
 
 # edge of each interface, by port name
 SIDES = [
@@ -339,12 +344,210 @@ def check_scan(design, settings):
     return ok, f"{scan} scan flops; plain flops outside the reset synchronizers {plain[:3]}; SE not from scan_en {loose[:3]}"
 
 
+def driver_of(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def input_net(inst, pin):
+    iterm = inst.findITerm(pin)
+    return iterm.getNet() if iterm is not None else None
+
+
+class Chains:
+    """The scan chains traced back from each scan_out to its scan_in, and the clock tree of each scan cell."""
+
+    def __init__(self, design):
+        self.design = design
+        self.trees = {}
+        self.chains = []
+        self.problems = []
+        self.scan_cells = [inst for inst in design.insts() if inst.getMaster().getName().startswith("SDF")]
+        for index in range(CHAIN_COUNT):
+            self.trace(index)
+
+    def trace(self, index):
+        port = self.design.block.findBTerm(f"scan_out[{index}]")
+        if port is None:
+            self.problems.append(f"no port scan_out[{index}]")
+            return
+        elements, net, complete = [], port.getNet(), False
+        while len(elements) <= len(self.scan_cells) + CHAIN_COUNT:
+            if net is None:
+                self.problems.append(f"scan_out[{index}] ends at an open pin")
+                break
+            ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+            if ports:
+                complete = ports == [f"scan_in[{index}]"]
+                if not complete:
+                    self.problems.append(f"scan_out[{index}] comes from {ports}")
+                break
+            driver = driver_of(net)
+            if driver is None:
+                self.problems.append(f"scan_out[{index}] ends at undriven net {net.getName()}")
+                break
+            inst = driver.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("SDF"):
+                elements.append(inst)
+                net = input_net(inst, "SI")
+            elif master.startswith(("DLL", "DHL")):
+                elements.append(inst)
+                net = input_net(inst, "D")
+            elif master.startswith(("BUF", "HB")):
+                net = input_net(inst, "A")
+            elif master.startswith("AND2") and not elements and self.gated_by_scan_enable(inst):
+                net = input_net(inst, "A")
+            else:
+                self.problems.append(f"scan_out[{index}] passes {inst.getName()} ({master})")
+                break
+        else:
+            self.problems.append(f"scan_out[{index}] runs in a loop")
+        self.chains.append((index, list(reversed(elements)), complete))
+
+    def gated_by_scan_enable(self, inst):
+        """The port's gate: its B input comes from scan_en, directly or through buffers."""
+        net = input_net(inst, "B")
+        for _ in range(8):
+            if net is None:
+                return False
+            if any(bterm.getName() == "scan_en" for bterm in net.getBTerms()):
+                return True
+            driver = driver_of(net)
+            if driver is None or not driver.getInst().getMaster().getName().startswith(("BUF", "HB")):
+                return False
+            net = input_net(driver.getInst(), "A")
+        return False
+
+    def complete(self):
+        return [(index, elements) for index, elements, complete in self.chains if complete]
+
+    def tree(self, inst):
+        """(tree, inversions) of the cell's clock pin, or (None, reason)."""
+        net = input_net(inst, "CLK")
+        if net is None:
+            return None, f"{inst.getName()} has no clock"
+        start = net.getName()
+        if start in self.trees:
+            return self.trees[start]
+        inversions, found = 0, (None, f"clock of {inst.getName()} is too deep")
+        for _ in range(64):
+            driver = driver_of(net) if net is not None else None
+            if driver is None:
+                found = (None, f"clock of {inst.getName()} does not come from a clock mux")
+                break
+            source, master = driver.getInst(), driver.getInst().getMaster().getName()
+            match = CLOCK_MUX.fullmatch(source.getName())
+            if match:
+                found = (match[1], inversions)
+                break
+            if master.startswith("ICG"):
+                net = input_net(source, "CLK")
+            elif master.startswith(("BUF", "HB")):
+                net = input_net(source, "A")
+            elif master.startswith(("INV", "CKINV")):
+                net = input_net(source, "A")
+                inversions += 1
+            else:
+                found = (None, f"clock of {inst.getName()} passes {source.getName()} ({master})")
+                break
+        self.trees[start] = found
+        return found
+
+
+def check_chains(chains, settings):
+    problems = list(chains.problems)
+    lengths = [sum(inst.getMaster().getName().startswith("SDF") for inst in elements)
+               for _, elements in chains.complete()]
+    if len(lengths) != CHAIN_COUNT:
+        problems.insert(0, f"{len(lengths)} of {CHAIN_COUNT} chains complete")
+    elif max(lengths) > (1 + CHAIN_BALANCE) * sum(lengths) / len(lengths):
+        problems.append(f"lengths {min(lengths)} to {max(lengths)}, more than {100 * CHAIN_BALANCE:.0f}% over the mean")
+    detail = f"lengths {min(lengths)} to {max(lengths)}" if lengths else "no chain"
+    return not problems, "; ".join([detail] + problems[:4])
+
+
+def check_chain_cells(chains, settings):
+    seen = {}
+    for _, elements, _ in chains.chains:
+        for inst in elements:
+            seen[inst.getName()] = seen.get(inst.getName(), 0) + 1
+    cells = [inst.getName() for inst in chains.scan_cells]
+    missing = [name for name in cells if name not in seen]
+    repeated = [name for name in cells if seen.get(name, 0) > 1]
+    ok = bool(cells) and not missing and not repeated and not chains.problems
+    return ok, (f"{len(cells)} scan cells, {len(cells) - len(missing)} on chains; on no chain {len(missing)} "
+                f"{missing[:3]}; on several {repeated[:3]}" + ("; not every chain traced" if chains.problems else ""))
+
+
+def check_lockups(chains, settings):
+    """A lockup latch, open while its clock is low and clocked by the launching cell's tree, between every two
+    neighbouring scan cells on different trees, and nowhere else."""
+    problems, latches, changes = [], 0, 0
+    for index, elements, _ in chains.chains:
+        previous, between = None, []
+        for inst in elements:
+            master = inst.getMaster().getName()
+            tree, inversions = chains.tree(inst)
+            if tree is None:
+                problems.append(inversions)
+                continue
+            if not master.startswith("SDF"):
+                between.append((inst, tree, inversions))
+                latches += 1
+                continue
+            if master.startswith("SDFL") or inversions % 2:
+                problems.append(f"{inst.getName()} takes data on the falling edge")
+            if previous is not None:
+                launch, launch_tree = previous
+                if launch_tree != tree:
+                    changes += 1
+                    if len(between) != 1:
+                        problems.append(f"chain {index}: {len(between)} lockup latches between "
+                                        f"{launch.getName()} ({launch_tree}) and {inst.getName()} ({tree})")
+                    elif (not between[0][0].getMaster().getName().startswith("DLL") or between[0][1] != launch_tree
+                          or between[0][2] % 2):
+                        problems.append(f"chain {index}: lockup {between[0][0].getName()} is not open low on {launch_tree}")
+                elif between:
+                    problems.append(f"chain {index}: lockup {between[0][0].getName()} inside {tree}")
+            elif between:
+                problems.append(f"chain {index}: lockup {between[0][0].getName()} ahead of the first scan cell")
+            previous, between = (inst, tree), []
+        if between:
+            problems.append(f"chain {index}: lockup {between[0][0].getName()} after the last scan cell")
+    ok = bool(chains.chains) and not problems
+    return ok, f"{changes} tree changes, {latches} lockup latches; {problems[:4]}" if chains.chains else "no chain"
+
+
+def check_chain_ends(chains, settings):
+    ends, problems = 0, []
+    for index, elements, _ in chains.chains:
+        cells = [inst for inst in elements if inst.getMaster().getName().startswith("SDF")]
+        if not cells:
+            problems.append(f"chain {index} has no scan cell")
+            continue
+        ends += 1
+        if FIRST_STAGE.search(cells[-1].getName()):
+            problems.append(f"scan_out[{index}] comes from {cells[-1].getName()}")
+    ok = ends > 0 and not problems
+    return ok, f"{ends} chain ends; on a synchronizer's first stage or empty: {problems[:4]}"
+
+
 def check_taps(design, settings):
     taps = sum(1 for inst in design.insts() if inst.getMaster().getName().startswith("TAPCELL"))
     return taps > 0, f"{taps} tap cells"
 
 
-def run(placed, floorplan, settings, limits):
+SCAN_CHECKS = ("scan_flops", "scan_chains", "scan_chain_cells", "scan_lockups", "scan_chain_ends")
+
+
+def run(placed, floorplan, settings, limits, only=None):
+    chains = []
+
+    def traced():
+        if not chains:
+            chains.append(Chains(placed))
+        return chains[0]
+
     checks = [
         ("outline", lambda: check_outline(floorplan, settings)),
         ("utilization", lambda: check_utilization(floorplan, settings)),
@@ -357,15 +560,46 @@ def run(placed, floorplan, settings, limits):
         ("supply_straps", lambda: check_straps(placed, settings)),
         ("macro_grid", lambda: check_macro_grid(placed, settings)),
         ("scan_flops", lambda: check_scan(placed, settings)),
+        ("scan_chains", lambda: check_chains(traced(), settings)),
+        ("scan_chain_cells", lambda: check_chain_cells(traced(), settings)),
+        ("scan_lockups", lambda: check_lockups(traced(), settings)),
+        ("scan_chain_ends", lambda: check_chain_ends(traced(), settings)),
         ("taps", lambda: check_taps(placed, settings)),
     ]
-    failed = []
+    failed = {}
     for name, check in checks:
+        if only is not None and name not in only:
+            continue
         ok, detail = check()
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if not ok:
-            failed.append(name)
+            failed[name] = detail
     return failed
+
+
+def self_test(limits):
+    """Each bad case must fail exactly the checks in its .expect, with the words given after a check's name."""
+    problems = []
+    for case, only in (("check_floorplan_bad", None), ("check_floorplan_chains_bad", SCAN_CHECKS)):
+        expected = {}
+        for line in (CASES / f"{case}.expect").read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                name, _, words = line.partition(":")
+                expected.setdefault(name.strip(), []).append(words.strip())
+        settings_file = CASES / f"{case}.mk"
+        settings = make_settings(settings_file) if settings_file.exists() else {}
+        design = load(CASES / f"{case}.def", kit_lefs())
+        print(f"bad case {case}:")
+        failed = run(design, design, settings, limits, only)
+        if set(failed) != set(expected):
+            problems.append(f"{case} failed {sorted(failed)}, expected {sorted(expected)}")
+        for name, words in expected.items():
+            problems += [f"{case}: {name} does not say '{word}'" for word in words if word and word not in failed.get(name, "")]
+    for problem in problems:
+        print(f"check_floorplan self-test FAILED: {problem}")
+    if not problems:
+        print("check_floorplan self-test passed: the bad cases failed as expected")
+    return 1 if problems else 0
 
 
 def main():
@@ -374,18 +608,11 @@ def main():
     parser.add_argument("--floorplan", help="database or DEF after floorplan, before taps")
     parser.add_argument("--config", default=str(ROOT / "flow" / "config.mk"))
     parser.add_argument("--limits", default=str(ROOT / "signoff" / "msch.limits.toml"))
-    parser.add_argument("--self-test", action="store_true", help="the bad case in tests/cases must fail every check it breaks")
+    parser.add_argument("--self-test", action="store_true", help="the bad cases in tests/cases must fail every check they break")
     args = parser.parse_args()
 
     if args.self_test:
-        expected = set(Path(f"{BAD_CASE}.expect").read_text().split())
-        design = load(Path(f"{BAD_CASE}.def"), kit_lefs())
-        failed = set(run(design, design, make_settings(f"{BAD_CASE}.mk"), tomllib.loads(Path(args.limits).read_text())))
-        if failed != expected:
-            print(f"check_floorplan self-test FAILED: the bad case failed {sorted(failed)}, expected {sorted(expected)}")
-            return 1
-        print(f"check_floorplan self-test passed: the bad case failed {len(failed)} checks as expected")
-        return 0
+        return self_test(tomllib.loads(Path(args.limits).read_text()))
 
     if not args.placed or not args.floorplan:
         parser.error("--placed and --floorplan are needed")

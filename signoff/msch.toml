@@ -1,9 +1,13 @@
 include = "signoff/msch.limits.toml"
 design = "design.json"
 
+# The database may be taken from an earlier stage while working, for example -D stage=3_place.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/msch/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/msch/base/6_final.odb"
+odb = "build/flow/results/asap7/msch/base/$stage.odb"
 gds = "build/flow/results/asap7/msch/base/6_final.gds"
 
 [[mode]]
@@ -27,38 +31,38 @@ output_ns = [0.0, 5.0]
 # for the current outline, and to be printed again whenever the outline changes.
 [power]
 sources.VDD = [
-  ["M9", 8.560, 21.490], ["M9", 8.560, 27.490], ["M9", 8.560, 33.490], ["M9", 16.560, 21.490], ["M9", 16.560, 27.490], ["M9", 16.560, 33.490],
-  ["M9", 56.560, 21.490], ["M9", 56.560, 27.490], ["M9", 56.560, 33.490], ["M9", 64.560, 21.490], ["M9", 64.560, 27.490], ["M9", 64.560, 33.490],
-  ["M9", 104.560, 21.490], ["M9", 104.560, 27.490], ["M9", 104.560, 33.490], ["M9", 112.560, 21.490], ["M9", 112.560, 27.490], ["M9", 112.560, 33.490],
-  ["M9", 152.560, 21.490], ["M9", 152.560, 27.490], ["M9", 152.560, 33.490], ["M9", 160.560, 21.490], ["M9", 160.560, 27.490], ["M9", 160.560, 33.490],
-  ["M9", 208.560, 21.490], ["M9", 208.560, 27.490], ["M9", 208.560, 33.490], ["M9", 216.560, 21.490], ["M9", 216.560, 27.490], ["M9", 216.560, 33.490],
-  ["M9", 8.560, 71.490], ["M9", 8.560, 77.490], ["M9", 8.560, 83.490], ["M9", 16.560, 71.490], ["M9", 16.560, 77.490], ["M9", 16.560, 83.490],
-  ["M9", 56.560, 71.490], ["M9", 56.560, 77.490], ["M9", 56.560, 83.490], ["M9", 64.560, 71.490], ["M9", 64.560, 77.490], ["M9", 64.560, 83.490],
-  ["M9", 104.560, 71.490], ["M9", 104.560, 77.490], ["M9", 104.560, 83.490], ["M9", 112.560, 71.490], ["M9", 112.560, 77.490], ["M9", 112.560, 83.490],
-  ["M9", 152.560, 71.490], ["M9", 152.560, 77.490], ["M9", 152.560, 83.490], ["M9", 160.560, 71.490], ["M9", 160.560, 77.490], ["M9", 160.560, 83.490],
-  ["M9", 208.560, 71.490], ["M9", 208.560, 77.490], ["M9", 208.560, 83.490], ["M9", 216.560, 71.490], ["M9", 216.560, 77.490], ["M9", 216.560, 83.490],
-  ["M9", 8.560, 121.490], ["M9", 8.560, 127.490], ["M9", 8.560, 133.490], ["M9", 16.560, 121.490], ["M9", 16.560, 127.490], ["M9", 16.560, 133.490],
-  ["M9", 56.560, 121.490], ["M9", 56.560, 127.490], ["M9", 56.560, 133.490], ["M9", 64.560, 121.490], ["M9", 64.560, 127.490], ["M9", 64.560, 133.490],
-  ["M9", 104.560, 121.490], ["M9", 104.560, 127.490], ["M9", 104.560, 133.490], ["M9", 112.560, 121.490], ["M9", 112.560, 127.490], ["M9", 112.560, 133.490],
-  ["M9", 152.560, 121.490], ["M9", 152.560, 127.490], ["M9", 152.560, 133.490], ["M9", 160.560, 121.490], ["M9", 160.560, 127.490], ["M9", 160.560, 133.490],
-  ["M9", 208.560, 121.490], ["M9", 208.560, 127.490], ["M9", 208.560, 133.490], ["M9", 216.560, 121.490], ["M9", 216.560, 127.490], ["M9", 216.560, 133.490]
+  ["M9", 8.560, 20.680], ["M9", 8.560, 26.680], ["M9", 8.560, 32.680], ["M9", 16.560, 20.680], ["M9", 16.560, 26.680], ["M9", 16.560, 32.680],
+  ["M9", 56.560, 20.680], ["M9", 56.560, 26.680], ["M9", 56.560, 32.680], ["M9", 64.560, 20.680], ["M9", 64.560, 26.680], ["M9", 64.560, 32.680],
+  ["M9", 104.560, 20.680], ["M9", 104.560, 26.680], ["M9", 104.560, 32.680], ["M9", 112.560, 20.680], ["M9", 112.560, 26.680], ["M9", 112.560, 32.680],
+  ["M9", 152.560, 20.680], ["M9", 152.560, 26.680], ["M9", 152.560, 32.680], ["M9", 160.560, 20.680], ["M9", 160.560, 26.680], ["M9", 160.560, 32.680],
+  ["M9", 208.560, 20.680], ["M9", 208.560, 26.680], ["M9", 208.560, 32.680], ["M9", 216.560, 20.680], ["M9", 216.560, 26.680], ["M9", 216.560, 32.680],
+  ["M9", 8.560, 70.680], ["M9", 8.560, 76.680], ["M9", 8.560, 82.680], ["M9", 16.560, 70.680], ["M9", 16.560, 76.680], ["M9", 16.560, 82.680],
+  ["M9", 56.560, 70.680], ["M9", 56.560, 76.680], ["M9", 56.560, 82.680], ["M9", 64.560, 70.680], ["M9", 64.560, 76.680], ["M9", 64.560, 82.680],
+  ["M9", 104.560, 70.680], ["M9", 104.560, 76.680], ["M9", 104.560, 82.680], ["M9", 112.560, 70.680], ["M9", 112.560, 76.680], ["M9", 112.560, 82.680],
+  ["M9", 152.560, 70.680], ["M9", 152.560, 76.680], ["M9", 152.560, 82.680], ["M9", 160.560, 70.680], ["M9", 160.560, 76.680], ["M9", 160.560, 82.680],
+  ["M9", 208.560, 70.680], ["M9", 208.560, 76.680], ["M9", 208.560, 82.680], ["M9", 216.560, 70.680], ["M9", 216.560, 76.680], ["M9", 216.560, 82.680],
+  ["M9", 8.560, 120.680], ["M9", 8.560, 126.680], ["M9", 8.560, 132.680], ["M9", 16.560, 120.680], ["M9", 16.560, 126.680], ["M9", 16.560, 132.680],
+  ["M9", 56.560, 120.680], ["M9", 56.560, 126.680], ["M9", 56.560, 132.680], ["M9", 64.560, 120.680], ["M9", 64.560, 126.680], ["M9", 64.560, 132.680],
+  ["M9", 104.560, 120.680], ["M9", 104.560, 126.680], ["M9", 104.560, 132.680], ["M9", 112.560, 120.680], ["M9", 112.560, 126.680], ["M9", 112.560, 132.680],
+  ["M9", 152.560, 120.680], ["M9", 152.560, 126.680], ["M9", 152.560, 132.680], ["M9", 160.560, 120.680], ["M9", 160.560, 126.680], ["M9", 160.560, 132.680],
+  ["M9", 208.560, 120.680], ["M9", 208.560, 126.680], ["M9", 208.560, 132.680], ["M9", 216.560, 120.680], ["M9", 216.560, 126.680], ["M9", 216.560, 132.680]
 ]
 sources.VSS = [
-  ["M9", 28.560, 21.490], ["M9", 28.560, 27.490], ["M9", 28.560, 33.490], ["M9", 36.560, 21.490], ["M9", 36.560, 27.490], ["M9", 36.560, 33.490],
-  ["M9", 84.560, 21.490], ["M9", 84.560, 27.490], ["M9", 84.560, 33.490], ["M9", 92.560, 21.490], ["M9", 92.560, 27.490], ["M9", 92.560, 33.490],
-  ["M9", 132.560, 21.490], ["M9", 132.560, 27.490], ["M9", 132.560, 33.490], ["M9", 140.560, 21.490], ["M9", 140.560, 27.490], ["M9", 140.560, 33.490],
-  ["M9", 180.560, 21.490], ["M9", 180.560, 27.490], ["M9", 180.560, 33.490], ["M9", 188.560, 21.490], ["M9", 188.560, 27.490], ["M9", 188.560, 33.490],
-  ["M9", 228.560, 21.490], ["M9", 228.560, 27.490], ["M9", 228.560, 33.490], ["M9", 236.560, 21.490], ["M9", 236.560, 27.490], ["M9", 236.560, 33.490],
-  ["M9", 28.560, 71.490], ["M9", 28.560, 77.490], ["M9", 28.560, 83.490], ["M9", 36.560, 71.490], ["M9", 36.560, 77.490], ["M9", 36.560, 83.490],
-  ["M9", 84.560, 71.490], ["M9", 84.560, 77.490], ["M9", 84.560, 83.490], ["M9", 92.560, 71.490], ["M9", 92.560, 77.490], ["M9", 92.560, 83.490],
-  ["M9", 132.560, 71.490], ["M9", 132.560, 77.490], ["M9", 132.560, 83.490], ["M9", 140.560, 71.490], ["M9", 140.560, 77.490], ["M9", 140.560, 83.490],
-  ["M9", 180.560, 71.490], ["M9", 180.560, 77.490], ["M9", 180.560, 83.490], ["M9", 188.560, 71.490], ["M9", 188.560, 77.490], ["M9", 188.560, 83.490],
-  ["M9", 228.560, 71.490], ["M9", 228.560, 77.490], ["M9", 228.560, 83.490], ["M9", 236.560, 71.490], ["M9", 236.560, 77.490], ["M9", 236.560, 83.490],
-  ["M9", 28.560, 121.490], ["M9", 28.560, 127.490], ["M9", 28.560, 133.490], ["M9", 36.560, 121.490], ["M9", 36.560, 127.490], ["M9", 36.560, 133.490],
-  ["M9", 84.560, 121.490], ["M9", 84.560, 127.490], ["M9", 84.560, 133.490], ["M9", 92.560, 121.490], ["M9", 92.560, 127.490], ["M9", 92.560, 133.490],
-  ["M9", 132.560, 121.490], ["M9", 132.560, 127.490], ["M9", 132.560, 133.490], ["M9", 140.560, 121.490], ["M9", 140.560, 127.490], ["M9", 140.560, 133.490],
-  ["M9", 180.560, 121.490], ["M9", 180.560, 127.490], ["M9", 180.560, 133.490], ["M9", 188.560, 121.490], ["M9", 188.560, 127.490], ["M9", 188.560, 133.490],
-  ["M9", 228.560, 121.490], ["M9", 228.560, 127.490], ["M9", 228.560, 133.490], ["M9", 236.560, 121.490], ["M9", 236.560, 127.490], ["M9", 236.560, 133.490]
+  ["M9", 28.560, 20.680], ["M9", 28.560, 26.680], ["M9", 28.560, 32.680], ["M9", 36.560, 20.680], ["M9", 36.560, 26.680], ["M9", 36.560, 32.680],
+  ["M9", 76.560, 20.680], ["M9", 76.560, 26.680], ["M9", 76.560, 32.680], ["M9", 84.560, 20.680], ["M9", 84.560, 26.680], ["M9", 84.560, 32.680],
+  ["M9", 132.560, 20.680], ["M9", 132.560, 26.680], ["M9", 132.560, 32.680], ["M9", 140.560, 20.680], ["M9", 140.560, 26.680], ["M9", 140.560, 32.680],
+  ["M9", 180.560, 20.680], ["M9", 180.560, 26.680], ["M9", 180.560, 32.680], ["M9", 188.560, 20.680], ["M9", 188.560, 26.680], ["M9", 188.560, 32.680],
+  ["M9", 228.560, 20.680], ["M9", 228.560, 26.680], ["M9", 228.560, 32.680], ["M9", 236.560, 20.680], ["M9", 236.560, 26.680], ["M9", 236.560, 32.680],
+  ["M9", 28.560, 70.680], ["M9", 28.560, 76.680], ["M9", 28.560, 82.680], ["M9", 36.560, 70.680], ["M9", 36.560, 76.680], ["M9", 36.560, 82.680],
+  ["M9", 76.560, 70.680], ["M9", 76.560, 76.680], ["M9", 76.560, 82.680], ["M9", 84.560, 70.680], ["M9", 84.560, 76.680], ["M9", 84.560, 82.680],
+  ["M9", 132.560, 70.680], ["M9", 132.560, 76.680], ["M9", 132.560, 82.680], ["M9", 140.560, 70.680], ["M9", 140.560, 76.680], ["M9", 140.560, 82.680],
+  ["M9", 180.560, 70.680], ["M9", 180.560, 76.680], ["M9", 180.560, 82.680], ["M9", 188.560, 70.680], ["M9", 188.560, 76.680], ["M9", 188.560, 82.680],
+  ["M9", 228.560, 70.680], ["M9", 228.560, 76.680], ["M9", 228.560, 82.680], ["M9", 236.560, 70.680], ["M9", 236.560, 76.680], ["M9", 236.560, 82.680],
+  ["M9", 28.560, 120.680], ["M9", 28.560, 126.680], ["M9", 28.560, 132.680], ["M9", 36.560, 120.680], ["M9", 36.560, 126.680], ["M9", 36.560, 132.680],
+  ["M9", 76.560, 120.680], ["M9", 76.560, 126.680], ["M9", 76.560, 132.680], ["M9", 84.560, 120.680], ["M9", 84.560, 126.680], ["M9", 84.560, 132.680],
+  ["M9", 132.560, 120.680], ["M9", 132.560, 126.680], ["M9", 132.560, 132.680], ["M9", 140.560, 120.680], ["M9", 140.560, 126.680], ["M9", 140.560, 132.680],
+  ["M9", 180.560, 120.680], ["M9", 180.560, 126.680], ["M9", 180.560, 132.680], ["M9", 188.560, 120.680], ["M9", 188.560, 126.680], ["M9", 188.560, 132.680],
+  ["M9", 228.560, 120.680], ["M9", 228.560, 126.680], ["M9", 228.560, 132.680], ["M9", 236.560, 120.680], ["M9", 236.560, 126.680], ["M9", 236.560, 132.680]
 ]
 
 [[macro]]
@@ -69,11 +73,22 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# Scan, added in the flow and held off with scan_en low
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops at floorplan and are chained after global placement; the RTL ties scan_out low"
+reason = "scan flops (SDFH, SE on scan_en) replace the plain flops at floorplan and are stitched by flow/scan_stitch.tcl after global placement into sixteen chains from scan_in[i] to scan_out[i]; the RTL leaves scan_in unread and ties scan_out low"
+
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "lockup latches scan_lockup_* (DLLx1, open while the launching cell's clock is low) where a chain passes from one clock tree to another; each feeds only the next scan cell's SI, which scan_en low leaves unused"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one where a chain passes from one clock tree to another"
 
 # Each reset asserts asynchronously and is released by a two-flop synchronizer in each domain it reaches.
 [[crossing]]
