@@ -21,5 +21,11 @@ set_clock_groups -logically_exclusive -group [get_clocks tclk] -group [get_clock
 set tester [at_mean_arrival tclk]
 set_input_delay {*}$tester -max 5000 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$tester -min 0 [get_ports {scan_en scan_in*}]
+# the functional constraints' scan_out delay against rclk is replaced by the tester's
+unset_output_delay [get_ports scan_out*]
 set_output_delay {*}$tester -max 5000 [get_ports scan_out*]
 set_output_delay {*}$tester -min 0 [get_ports scan_out*]
+
+# The scan_out gate passes the chain only while scan_en is high. scan_en is held by case analysis in both sign-off
+# modes, so its path through the gate to scan_out exists only here, where both port delays take half of tclk.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]

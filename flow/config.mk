@@ -68,7 +68,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 export PRE_RESIZE_TCL = $(MSCH_ROOT)/flow/global_place_after.tcl
 
 # Clock tree: clock wires estimated on M5, SLVT buffers. The port budgets follow the built tree, so the SDC is
-# read again after it, ahead of timing repair.
+# read again after it. Repair follows in flow/cts_repair.tcl, whose setup pass is bounded: on the first tree it
+# made 1,400 iterations in 12 minutes and then slowed to one every five seconds; this pass takes the worst
+# endpoints first.
 export PRE_CTS_TCL = $(MSCH_ROOT)/flow/cts_setup.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL
@@ -76,6 +78,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MSCH_ROOT)/flow/post_cts.tcl
 export MSCH_FLOW_SDC = $(MSCH_ROOT)/constraints/msch_flow.sdc
 export HOLD_SLACK_MARGIN = 20
+export MSCH_TNS_END_PERCENT = 100
+export MSCH_REPAIR_ITERATIONS = 120
+
+# Global routing: constraints read again from the repository. Timing is repaired after the clock tree only; the
+# repair after global routing is skipped, since the router stops (DRT-9419) after one on a far-missed clock.
+export PRE_GLOBAL_ROUTE_TCL = $(MSCH_ROOT)/flow/pre_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report: M8 and M9 resistance, which the platform leaves out
 export PRE_FINAL_REPORT_TCL = $(MSCH_ROOT)/flow/final_rc.tcl

@@ -52,8 +52,9 @@ place: floorplan
 
 # clock trees, then timing repair against the port budgets of the built tree
 cts: place
-	$(call drop_stale,4_1_cts.odb,flow/cts_setup.tcl flow/post_cts.tcl constraints/*.sdc,4_* 5_* 6_*)
+	$(call drop_stale,4_1_cts.odb,flow/cts_setup.tcl flow/post_cts.tcl flow/cts_repair.tcl constraints/*.sdc,4_* 5_* 6_*)
 	$(call orfs_stage,cts)
+	$(call orfs_stage,cts-repair,run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair)
 
 # Global routing alone, where congestion and timing are judged before detailed routing starts
 global-route: cts

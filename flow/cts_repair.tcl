@@ -1,0 +1,29 @@
+# Timing repair on the built clock tree, a stage of its own so that it can be run again without a new tree:
+# setup first, for a bounded number of iterations, then hold at both corners. Run through ORFS's run target,
+# which gives load_design.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_1_cts_tree.odb 4_1_cts_tree.sdc
+set ::clock_tree_built 1
+source $::env(MSCH_FLOW_SDC)
+source $::env(MSCH_ROOT)/flow/cts_setup.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+report_tns
+report_wns
+
+repair_timing -setup -setup_margin 0 -repair_tns $::env(MSCH_TNS_END_PERCENT) \
+  -max_iterations $::env(MSCH_REPAIR_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
