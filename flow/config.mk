@@ -68,23 +68,31 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 export PRE_RESIZE_TCL = $(MSCH_ROOT)/flow/global_place_after.tcl
 
 # Clock tree: clock wires estimated on M5, SLVT buffers. The port budgets follow the built tree, so the SDC is
-# read again after it. Repair follows in flow/cts_repair.tcl, whose setup pass is bounded: on the first tree it
-# made 1,400 iterations in 12 minutes and then slowed to one every five seconds; this pass takes the worst
-# endpoints first.
+# read again after it. Repair follows in flow/cts_repair.tcl, whose setup pass is bounded or left out
+# (MSCH_REPAIR_ITERATIONS = 0): on the first tree, with outputs behind the reset nets, an iteration took up to
+# 14 s with 2,840 endpoints failing (runs/cts-01).
 export PRE_CTS_TCL = $(MSCH_ROOT)/flow/cts_setup.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MSCH_ROOT)/flow/post_cts.tcl
 export MSCH_FLOW_SDC = $(MSCH_ROOT)/constraints/msch_flow.sdc
-export HOLD_SLACK_MARGIN = 20
+# Hold: on the first tree a 20 ps margin failed 15,043 endpoints, nearly every scan input, and repair placed
+# 9,600 buffers in 20 minutes without converging. Without margin, and at most 10% of the cells as buffers.
+export HOLD_SLACK_MARGIN = 0
+export MSCH_HOLD_BUFFER_PERCENT = 10
 export MSCH_TNS_END_PERCENT = 100
-export MSCH_REPAIR_ITERATIONS = 120
+export MSCH_REPAIR_ITERATIONS = 0
 
 # Global routing: constraints read again from the repository. Timing is repaired after the clock tree only; the
 # repair after global routing is skipped, since the router stops (DRT-9419) after one on a far-missed clock.
 export PRE_GLOBAL_ROUTE_TCL = $(MSCH_ROOT)/flow/pre_grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The first global route took 56 minutes, 30 of them in 30 rounds against overflow, and ended with 10 units in
+# four gcells of zero capacity just above the write-buffer macros' top edge; after 15 rounds 31 were left
+# (runs/route-01). The route stops after 15 rounds, and the detailed router takes what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # final report: M8 and M9 resistance, which the platform leaves out
 export PRE_FINAL_REPORT_TCL = $(MSCH_ROOT)/flow/final_rc.tcl

@@ -11,9 +11,11 @@ estimate_parasitics -placement
 report_tns
 report_wns
 
-repair_timing -setup -setup_margin 0 -repair_tns $::env(MSCH_TNS_END_PERCENT) \
-  -max_iterations $::env(MSCH_REPAIR_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$::env(MSCH_REPAIR_ITERATIONS) > 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(MSCH_TNS_END_PERCENT) \
+    -max_iterations $::env(MSCH_REPAIR_ITERATIONS) -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MSCH_HOLD_BUFFER_PERCENT) -verbose
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -79,6 +79,26 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
      - 97,793
      - 13,441
+   * - place-04
+     - 69ad202
+     - placement, untimed, scan chains, clock cells at the centre
+     - -242.9 / -345.7
+     - -278,272
+     - not judged
+     - -
+     - -
+     - 103,755
+     - 14,067
+   * - cts-01
+     - b19bb99
+     - clock tree, hold repair only
+     - -400.2 (worst of both)
+     - -404,847
+     - -0.6 ps, 6,600 buffers
+     - -
+     - -
+     - 112,252
+     - 14,950
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.
