@@ -90,6 +90,35 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, one where a chain passes from one clock tree to another"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "dec_cmd_addr[0]", "dec_cmd_addr[1]", "dec_cmd_addr[2]", "dec_cmd_addr[3]", "dec_cmd_addr[4]",
+  "dec_cmd_addr[5]", "dec_cmd_addr[34]", "dec_cmd_addr[35]", "dsp_cmd_addr[0]", "dsp_cmd_addr[1]",
+  "dsp_cmd_addr[2]", "dsp_cmd_addr[3]", "dsp_cmd_addr[4]", "dsp_cmd_addr[5]", "dsp_cmd_addr[34]",
+  "dsp_cmd_addr[35]", "gpu_cmd_addr[0]", "gpu_cmd_addr[1]", "gpu_cmd_addr[2]", "gpu_cmd_addr[3]",
+  "gpu_cmd_addr[4]", "gpu_cmd_addr[5]", "gpu_cmd_addr[34]", "gpu_cmd_addr[35]", "cpu_cmd_addr[0]",
+  "cpu_cmd_addr[1]", "cpu_cmd_addr[2]", "cpu_cmd_addr[3]", "cpu_cmd_addr[4]", "cpu_cmd_addr[5]",
+  "cpu_cmd_addr[34]", "cpu_cmd_addr[35]"
+]
+reason = "addresses count in 64-byte units within the channel's 16 GB (base = addr[33:6]), so the byte offset and the two top bits are not read"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "dec_cmd_stride[0]", "dec_cmd_stride[1]", "dec_cmd_stride[2]", "dec_cmd_stride[3]", "dec_cmd_stride[4]",
+  "dec_cmd_stride[5]", "dsp_cmd_stride[0]", "dsp_cmd_stride[1]", "dsp_cmd_stride[2]", "dsp_cmd_stride[3]",
+  "dsp_cmd_stride[4]", "dsp_cmd_stride[5]", "gpu_cmd_stride[0]", "gpu_cmd_stride[1]", "gpu_cmd_stride[2]",
+  "gpu_cmd_stride[3]", "gpu_cmd_stride[4]", "gpu_cmd_stride[5]", "cpu_cmd_stride[0]", "cpu_cmd_stride[1]",
+  "cpu_cmd_stride[2]", "cpu_cmd_stride[3]", "cpu_cmd_stride[4]", "cpu_cmd_stride[5]"
+]
+reason = "the line pitch counts in 64-byte units (pitch = stride[23:6])"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words; the byte address's bits 1:0 are ignored"
+
 # Each reset asserts asynchronously and is released by a two-flop synchronizer in each domain it reaches.
 [[crossing]]
 scheme = "reset"
@@ -97,8 +126,7 @@ from = ["mclk_rst_n", "fclk_rst_n", "rclk_rst_n"]
 modes = ["func"]
 reason = "asynchronous assert, synchronous release in every domain that the reset reaches"
 
-# Names below are the synthesized registers of the first RTL. Still to be listed from the first crossings run:
-# the run and drained flags, the fclk reset into mclk, and the qualified data (FIFO words, register copies).
+# Names below are the synthesized registers, as the crossings run of cts-01 found them.
 [[crossing]]
 scheme = "synchroniser"
 from = ["gen_port*.u_cmd_fifo.write_gray*", "gen_port*.u_cmd_fifo.read_gray*", "gen_port*.u_rob.retire_gray*", "u_backend.write_retire_gray*"]
@@ -108,3 +136,24 @@ reason = "Gray-coded pointers, one bit changes per step"
 scheme = "synchroniser"
 from = ["u_regs.copy_request*", "u_regs.mclk_ack*", "u_regs.mclk_loaded*", "u_regs.fclk_ack*", "u_regs.fclk_loaded*", "u_write_buffer.release_toggle*"]
 reason = "handshake levels and toggles, held until the far side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_picker.mclk_run", "u_backend.mclk_drained", "gen_port*.u_cmd_fifo.read_binary[3]"]
+reason = "run and drained levels, held until the fabric side has seen them; the read pointer's top bit, which synthesis shares between its binary and Gray forms"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fclk_reset_sync.u_stage2", "u_mclk_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "each domain's synchronized reset reaches the other domain only through a two-flop synchronizer (fclk up, mclk running)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_mclk*", "u_regs.snapshot_fclk*"]
+reason = "register snapshot, held in rclk while the copy request crosses; each side loads it once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_port*.u_cmd_fifo.storage*"]
+reason = "command FIFO words, written before the write pointer that covers them crosses in Gray code; the queue reads only words below the synchronized pointer"
