@@ -43,7 +43,8 @@ Clocks and resets
 
 Every signal is sampled and driven on the rising edge of its clock. Every output is driven by a register of the
 block, and no output depends combinationally on an input. Every payload output is zero while its valid (or
-``reg_ack``) is low, and any back-end command field that its opcode does not use is zero.
+``reg_ack``) is low, and any back-end command field that its opcode does not use is zero. Around a reset some of them
+are not defined (see Resets).
 
 Initiator ports
 ===============
@@ -546,8 +547,12 @@ Resets
 ======
 
 Each reset may be asserted alone, at any time, with traffic running. While a domain's reset is asserted, every valid
-and ready output of its own ports is low. No port accepts a transfer while the logic behind it is in reset or has not
-yet received its register copy.
+and ready output of its own ports is low, and so are ``P_wresp_error``, ``P_rd_last``, ``P_rd_error`` and
+``be_cmd_op``. The data outputs of those ports (``P_wresp_tag``, ``P_rd_data``, ``P_rd_tag``, ``be_cmd_bank``,
+``be_cmd_row``, ``be_cmd_col``, ``be_cmd_id``, ``be_wr_data``, ``be_wr_strb`` and ``reg_rdata``) are not defined
+while the reset is asserted and at the first two rising edges of the domain's clock after its release. Their valid is
+low all that time. No port accepts a transfer while the logic behind it is in reset or has not yet received its
+register copy.
 
 .. list-table::
    :header-rows: 1
@@ -564,12 +569,12 @@ yet received its register copy.
        ``t_rfcab`` cycles while it discards any read data that arrives on ``be_rd``, issues PREA, waits ``t_rpab``
        cycles, and then opens the ports again. The banks are closed and the refresh interval starts again.
    * - ``fclk_rst_n``
-     - All initiator-port outputs are low, and the state of every request is lost: nothing accepted before the reset
-       is answered. On the back-end port the block issues no new RD or WR from the discarded requests later than 4
-       ``mclk`` cycles after the assertion, but sends the
-       data of every WR already shown, keeps DRAM timing and refresh running, and discards read data that returns for
-       RDs already shown. Once all of these have returned and the queues and buffers are empty, and after the release
-       and a register copy, ``P_cmd_ready`` can rise again.
+     - Every valid and ready output of the initiator ports is low, and the state of every request is lost: nothing
+       accepted before the reset is answered. On the back-end port the block issues no new RD or WR from the
+       discarded requests later than 4 ``mclk`` cycles after the assertion, but sends the data of every WR already
+       shown, keeps DRAM timing and refresh running, and discards read data that returns for RDs already shown.
+       Once all of these have returned and the queues and buffers are empty, and after the release and a register
+       copy, ``P_cmd_ready`` can rise again.
    * - ``rclk_rst_n``
      - The registers return to their defaults and ``reg_ack`` stays low while the reset is asserted. After the release
        the defaults are copied into both data domains in one handshake. Traffic on the other ports goes on, and bursts

@@ -242,14 +242,16 @@ the west edge.
 The ``rclk`` tree gets the same latency target as the others, so that the ``tclk`` tree of the shift mode, which is the
 three trees behind their muxes, stays within the 80 ps skew limit.
 
-Clock gates (``msch_clock_gate`` on ICGx1) sit near each root: one per port slice in ``fclk``, and one per queue,
+Clock gates (``msch_clock_gate`` on ICGx4) sit near each root: one per port slice in ``fclk``, and one per queue,
 write-buffer side, reorder side and the back end in ``mclk``, with ``scan_en`` on the test enable. The bank tracker's
 rows and timers have their own gate. Its enable must not come from the P2 grant: the gate sits near the root with up
 to 190 ps of tree after it, so an enable computed by P2 would leave about 720 ps of the 910 ps P2 budget. The enable
 is therefore made from registered signals known early in the cycle (any P1 candidate valid, maintenance pending, any
 timer running), and the P2 grant is only a data enable at the flops. Only the refresh-interval counter, the
 synchronizers and the register copies' capture logic run free. Every gate enable is ORed with its domain's
-synchronized reset, so the flops behind a gate see the reset.
+synchronized reset, so the flops behind a gate see the reset. Each gate drives a long wire from the centre to its
+tree's first buffer, which is why it is the x4 cell: in the first clock tree (run cts-01) an ICGx1 gave 321 ps of
+slew and 132 ps of delay into 20.6 fF.
 
 Resets
 ------
@@ -258,8 +260,11 @@ Each reset is synchronized in its own domain (asynchronous assertion, synchronou
 synchronous resets or none, because no ASAP7 scan flop has an asynchronous reset. Only the reset synchronizers use
 DFFASRHQNx1, outside the scan chains.
 
-A domain's own reset closes its ports at once, because every valid and ready output is ANDed with the domain's
-synchronized reset. A peer domain's reset must not reach a port asynchronously: an ``mclk`` reset that dropped
+A domain's own reset closes its ports at once, because every valid and ready output is ANDed with a synchronized
+reset of its own: one synchronizer for each initiator port, one for the back end and one for the register port, all
+fed from the raw reset like the domain's. The domain's synchronizer itself drives the synchronous reset of thousands
+of flops, and gating the outputs with it put the gate eight buffers deep and missed the output budgets by up to
+388 ps (runs place-04 and cts-01). Data outputs are not gated, since they count only while their valid is high. A peer domain's reset must not reach a port asynchronously: an ``mclk`` reset that dropped
 ``P_cmd_ready`` 300 ps before an ``fclk`` edge would let the initiator, whose input path takes up to 560 ps, see the
 command as sent while the block did not take it. The ``mclk`` side's running state therefore crosses into ``fclk``
 through a synchronizer, and the ports close from ``fclk`` flops. Commands accepted in the few cycles before they

@@ -191,6 +191,51 @@ module msch
     .rst_n(rclk_rst_n_sync)
   );
 
+  // Valid and ready outputs close on synchronizers of their own, because the
+  // domain resets above reach thousands of flops and gating the ports with them
+  // missed the output budgets. One of these may release an edge later than its
+  // domain's, which is harmless because no output register can rise before it
+  // has seen an edge out of reset.
+  logic [NUM_PORTS-1:0] port_output_rst_n;
+  logic backend_output_rst_n;
+  logic regs_output_rst_n;
+
+  msch_reset_sync u_dec_reset_sync (
+    .clk(fclk_int),
+    .arst_n(fclk_rst_n),
+    .rst_n(port_output_rst_n[0])
+  );
+
+  msch_reset_sync u_dsp_reset_sync (
+    .clk(fclk_int),
+    .arst_n(fclk_rst_n),
+    .rst_n(port_output_rst_n[1])
+  );
+
+  msch_reset_sync u_gpu_reset_sync (
+    .clk(fclk_int),
+    .arst_n(fclk_rst_n),
+    .rst_n(port_output_rst_n[2])
+  );
+
+  msch_reset_sync u_cpu_reset_sync (
+    .clk(fclk_int),
+    .arst_n(fclk_rst_n),
+    .rst_n(port_output_rst_n[3])
+  );
+
+  msch_reset_sync u_be_reset_sync (
+    .clk(mclk_int),
+    .arst_n(mclk_rst_n),
+    .rst_n(backend_output_rst_n)
+  );
+
+  msch_reset_sync u_reg_reset_sync (
+    .clk(rclk_int),
+    .arst_n(rclk_rst_n),
+    .rst_n(regs_output_rst_n)
+  );
+
   // registers and their copies
   mclk_config_t mclk_config;
   fclk_config_t fclk_config;
@@ -200,6 +245,7 @@ module msch
   msch_regs u_regs (
     .rclk(rclk_int),
     .rclk_rst_n(rclk_rst_n_sync),
+    .output_rst_n(regs_output_rst_n),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -372,6 +418,7 @@ module msch
   msch_backend u_backend (
     .clk(mclk_int),
     .rst_n(mclk_rst_n_sync),
+    .output_rst_n(backend_output_rst_n),
     .scan_en(scan_en),
     .mclk_config(mclk_config),
     .mclk_run(mclk_run),
@@ -510,6 +557,7 @@ module msch
     msch_port u_port (
       .clk(fclk_int),
       .rst_n(fclk_rst_n_sync),
+      .output_rst_n(port_output_rst_n[port]),
       .scan_en(scan_en),
       .slice_clk(slice_clk[port]),
       .config_valid(fclk_cfg_valid),

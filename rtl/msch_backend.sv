@@ -8,6 +8,7 @@ module msch_backend
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 output_rst_n,
   input  logic                                 scan_en,
   input  mclk_config_t                         mclk_config,
   input  logic                                 mclk_run,
@@ -69,7 +70,6 @@ module msch_backend
   logic                             uses_bank;
   logic                             uses_row;
   logic                             uses_column;
-  logic                             command_valid;
 
   // write data timing
   logic [7:0]                       cycle_count;
@@ -137,19 +137,20 @@ module msch_backend
                      || (issue.op == OP_PRE) || (issue.op == OP_REFPB);
   assign uses_row = (issue.op == OP_ACT);
   assign uses_column = (issue.op == OP_RD) || (issue.op == OP_WR);
-  assign command_valid = issue.valid && rst_n;
 
-  assign be_cmd_valid = command_valid;
-  assign be_cmd_op = command_valid ? issue.op : OP_NONE;
-  assign be_cmd_bank = (command_valid && uses_bank) ? issue.bank : '0;
-  assign be_cmd_row = (command_valid && uses_row) ? issue.row : '0;
-  assign be_cmd_col = (command_valid && uses_column) ? issue.col : '0;
+  // Valid and opcode close at once when the reset asserts. The other fields
+  // follow the issue register, which clears at the first edge in reset.
+  assign be_cmd_valid = issue.valid && output_rst_n;
+  assign be_cmd_op = (issue.valid && output_rst_n) ? issue.op : OP_NONE;
+  assign be_cmd_bank = (issue.valid && uses_bank) ? issue.bank : '0;
+  assign be_cmd_row = (issue.valid && uses_row) ? issue.row : '0;
+  assign be_cmd_col = (issue.valid && uses_column) ? issue.col : '0;
 
   always_comb begin
     be_cmd_id = '0;
-    if (command_valid && (issue.op == OP_RD)) begin
+    if (issue.valid && (issue.op == OP_RD)) begin
       be_cmd_id = {issue.port, issue.slot[ROB_SLOT_BITS-1:0]};
-    end else if (command_valid && (issue.op == OP_WR)) begin
+    end else if (issue.valid && (issue.op == OP_WR)) begin
       be_cmd_id = {issue.port, issue.seq};
     end
   end
@@ -229,9 +230,9 @@ module msch_backend
     be_wr_strb_q <= wb_read_strb & {STRB_BITS{read_enable_q}};
   end
 
-  assign be_wr_valid = be_wr_valid_q && rst_n;
-  assign be_wr_data = be_wr_data_q & {DATA_BITS{rst_n}};
-  assign be_wr_strb = be_wr_strb_q & {STRB_BITS{rst_n}};
+  assign be_wr_valid = be_wr_valid_q && output_rst_n;
+  assign be_wr_data = be_wr_data_q;
+  assign be_wr_strb = be_wr_strb_q;
 
   // read data input register
   always_ff @(posedge gated_clk) begin

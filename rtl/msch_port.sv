@@ -9,6 +9,7 @@ module msch_port
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      output_rst_n,
   input  logic                      scan_en,
   output logic                      slice_clk,
 
@@ -214,7 +215,7 @@ module msch_port
   end
 
   // command intake
-  assign cmd_ready = cmd_ready_q && mclk_run && rst_n;
+  assign cmd_ready = cmd_ready_q && mclk_run && output_rst_n;
   assign cmd_accept = cmd_valid && cmd_ready;
   assign accept_read = cmd_accept && !cmd_write;
   assign accept_write = cmd_accept && cmd_write;
@@ -531,15 +532,16 @@ module msch_port
     rd_last_q <= rd_last_next;
   end
 
-  // outputs, closed at once by the local reset
-  assign wr_ready = wr_ready_q && rst_n;
-  assign wresp_valid = wresp_valid_q && rst_n;
-  assign wresp_tag = wresp_tag_q & {TAG_BITS{rst_n}};
-  assign wresp_error = wresp_error_q && rst_n;
-  assign rd_valid = rd_valid_q && rst_n;
-  assign rd_data = rd_data_q & {DATA_BITS{rst_n}};
-  assign rd_tag = rd_tag_q & {TAG_BITS{rst_n}};
-  assign rd_last = rd_last_q && rst_n;
-  assign rd_error = rd_error_q && rst_n;
+  // Valid, ready, last and error close at once when the reset asserts. Data and
+  // tags are not gated, so they are undefined for a few edges around a reset.
+  assign wr_ready = wr_ready_q && output_rst_n;
+  assign wresp_valid = wresp_valid_q && output_rst_n;
+  assign wresp_tag = wresp_tag_q;
+  assign wresp_error = wresp_error_q && output_rst_n;
+  assign rd_valid = rd_valid_q && output_rst_n;
+  assign rd_data = rd_data_q;
+  assign rd_tag = rd_tag_q;
+  assign rd_last = rd_last_q && output_rst_n;
+  assign rd_error = rd_error_q && output_rst_n;
 
 endmodule

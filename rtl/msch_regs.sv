@@ -9,6 +9,7 @@ module msch_regs
 (
   input  logic         rclk,
   input  logic         rclk_rst_n,
+  input  logic         output_rst_n,
   input  logic         reg_req,
   input  logic         reg_write,
   input  logic [15:0]  reg_addr,
@@ -116,8 +117,8 @@ module msch_regs
     end
   end
 
-  assign reg_ack = ack && rclk_rst_n;
-  assign reg_rdata = reg_ack ? read_data : 32'h0;
+  assign reg_ack = ack && output_rst_n;
+  assign reg_rdata = ack ? read_data : 32'h0;
 
   // register write
   always_ff @(posedge rclk) begin

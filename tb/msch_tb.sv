@@ -322,6 +322,7 @@ module msch_tb;
   int reg_completed = 0;
   int reg_waited = 0;
   bit reg_hold_in_reset = 0;
+  int rclk_edges_after_reset = 0;
   longint last_write_ack_rclk = -NEVER;
   longint rclk_copy_until = -NEVER;
 
@@ -330,7 +331,9 @@ module msch_tb;
     rclk_cycle++;
     if (checks_on) begin
       if (!rclk_rst_n && reg_ack) fail("reg_ack high while rclk_rst_n is asserted");
-      if (!reg_ack && reg_rdata != 0) fail("reg_rdata nonzero while reg_ack is low");
+      // reg_rdata is free in reset and in the first two edges after it
+      if (rclk_rst_n && rclk_edges_after_reset < 3) rclk_edges_after_reset++;
+      if (!reg_ack && rclk_edges_after_reset > 2 && reg_rdata != 0) fail("reg_rdata nonzero while reg_ack is low");
       if (reg_ack && !reg_req) fail("reg_ack with no request");
     end
     present = 0;
@@ -383,6 +386,7 @@ module msch_tb;
   always @(posedge fclk_rst_n) fclk_in_reset = 0;
 
   always @(negedge rclk_rst_n) if (checks_on) reset_registers();
+  always @(negedge rclk_rst_n) rclk_edges_after_reset = 0;
 
   always @(posedge rclk_rst_n) begin
     if (checks_on) begin

@@ -38,6 +38,7 @@ module msch_tb_dram
   bit need_prea = 1;
   bit refresh_prea = 0;
   int close_wait [16] = '{default: 0};
+  int edges_after_reset = 0;
 
   // Refresh tracking
   bit refresh_have_previous = 0;
@@ -524,6 +525,7 @@ module msch_tb_dram
     end
   end
 
+  always @(negedge mclk_rst_n) edges_after_reset = 0;
   always @(posedge mclk_rst_n) mclk_in_reset = 0;
 
   always @(posedge mclk) begin
@@ -537,11 +539,17 @@ module msch_tb_dram
 
       // Reset, payload and test outputs
       if (!mclk_rst_n && (be_cmd_valid || be_wr_valid)) fail("be_cmd_valid or be_wr_valid high in mclk reset");
-      seen_row = be_cmd_row;
-      if (!be_cmd_valid && inject_now("be_cmd_row")) seen_row[0] = !seen_row[0];
-      if (!be_cmd_valid && (be_cmd_op != 0 || be_cmd_bank != 0 || seen_row != 0 || be_cmd_col != 0 || be_cmd_id != 0))
-        fail("be_cmd payload nonzero while be_cmd_valid is low");
-      if (!be_wr_valid && (be_wr_data != 0 || be_wr_strb != 0)) fail("be_wr payload nonzero while be_wr_valid is low");
+      // Payload zero while valid is low. Fields other than the opcode are free in reset and in the first two
+      // edges after it.
+      if (mclk_rst_n && edges_after_reset < 3) edges_after_reset++;
+      if (!be_cmd_valid && be_cmd_op != 0) fail("be_cmd payload nonzero while be_cmd_valid is low");
+      if (edges_after_reset > 2) begin
+        seen_row = be_cmd_row;
+        if (!be_cmd_valid && inject_now("be_cmd_row")) seen_row[0] = !seen_row[0];
+        if (!be_cmd_valid && (be_cmd_bank != 0 || seen_row != 0 || be_cmd_col != 0 || be_cmd_id != 0))
+          fail("be_cmd payload nonzero while be_cmd_valid is low");
+        if (!be_wr_valid && (be_wr_data != 0 || be_wr_strb != 0)) fail("be_wr payload nonzero while be_wr_valid is low");
+      end
       if (!test_mode_run && scan_out != 0) fail("scan_out nonzero in functional mode");
 
       // Latency probes count mclk edges after acceptance and after the FIFO write

@@ -48,6 +48,7 @@ module msch_tb_port
   logic [5:0] previous_wresp_tag = 0;
   logic previous_wresp_error = 0;
   bit reset_seen = 0;
+  int edges_after_reset = 0;
   int response_wait = 0;
   bit wresp_blind = 0;
 
@@ -67,8 +68,11 @@ module msch_tb_port
     rd_ready = 0;
   end
 
-  // A reset of the own domain may drop a valid output
-  always @(negedge fclk_rst_n) reset_seen = 1;
+  // A reset of the own domain may drop a valid output and leaves data and tags free for a while
+  always @(negedge fclk_rst_n) begin
+    reset_seen = 1;
+    edges_after_reset = 0;
+  end
 
   always @(posedge fclk) begin
     bit rd_continued;
@@ -94,10 +98,11 @@ module msch_tb_port
     if (!fclk_rst_n && (cmd_ready || wr_ready || wresp_valid_in || rd_valid))
       fail($sformatf("port %0d: valid or ready high while fclk_rst_n is asserted", PORT));
 
-    // Payload zero while valid is low
-    if (!wresp_valid_in && (wresp_tag != 0 || wresp_error))
+    // Payload zero while valid is low. Data and tags are free in reset and in the first two edges after it.
+    if (fclk_rst_n && edges_after_reset < 3) edges_after_reset++;
+    if (!wresp_valid_in && (wresp_error || (edges_after_reset > 2 && wresp_tag != 0)))
       fail($sformatf("port %0d: write-response payload nonzero while wresp_valid is low", PORT));
-    if (!rd_valid && (rd_data != 0 || rd_tag != 0 || rd_last || rd_error))
+    if (!rd_valid && (rd_last || rd_error || (edges_after_reset > 2 && (rd_data != 0 || rd_tag != 0))))
       fail($sformatf("port %0d: read payload nonzero while rd_valid is low", PORT));
 
     // A valid output is held until its transfer
