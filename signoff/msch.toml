@@ -1,6 +1,9 @@
 include = "signoff/msch.limits.toml"
 design = "design.json"
 
+# about 112,000 cells and 21 macros, flat: every tool gets four times its usual time
+patience = 4
+
 # The database may be taken from an earlier stage while working, for example -D stage=3_place.
 [vars]
 stage = "6_final"

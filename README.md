@@ -6,42 +6,55 @@ bursts, queues them per port and issues one DRAM command per 900 MHz memory-cloc
 engine, by QoS class, then page hits, then age. Write data waits in a shared write buffer and read data returns through
 a reorder buffer per port. It is built flat in ASAP7 as one level, `msch`, with 21 SRAM macros.
 
-![Placed layout: reorder macros under the north edge, write-buffer macros at the south edge](runs/place-03/layout.png)
+![Clock muxes and root gates at the core centre, with the clock trunks from the ports](runs/cts-01/clock-cluster.png)
 
-The placed design of run place-03 (macros in green, clock nets as green lines from their ports).
+The clock-tree database of run cts-01: macros in green, the clock muxes and the 22 root clock gates in yellow at the
+core centre, and the clock trunks from their ports.
 
 ## Targets and results
 
-Figures from the bench at commit c361629 (CI's function step) and from the placement runs in `runs/`. Nothing is
-signed off yet: the design has been placed but has no clock tree, routing or GDS, and the full `signoff run` has not
-been made. Timing at placement is at SS with 5% derates and the specification's uncertainties, with ideal clocks.
+Nothing is signed off. The figures below come from the bench, from the project's own target scripts and from the
+runs in `runs/`, each named with its commit. Timing before routing is at SS with 5% derates, the specification's
+uncertainties and placement parasitics.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| page-hit read throughput, two ports | at most 200 cycles per 100 bursts | 200 | bench `test=workload`, c361629 |
-| idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (8 from port acceptance) | bench `test=idle_hit`, c361629 |
-| mclk setup at placement | within about 5% (-55 ps) | +61.4 ps | place-03, c3a8d08 |
-| fclk setup at placement | within about 5% (-62 ps) | +7.4 ps | place-03, c3a8d08 |
-| P2 loop at placement | meets 1.111 ns | +115.6 ps | place-03, c3a8d08 |
-| global-route overflow | none | 0 (30% of tracks used) | place-03, c3a8d08 |
-| utilization at floorplan | 52% | 52.1% (53.0% placed) | place-03, c3a8d08 |
-| placed cells | about 50,000 (estimate) | 97,793 | place-03, c3a8d08 |
-| SLVT share | at most 32% of cells | 10.0% at placement | place-03, c3a8d08 |
-| static IR drop | at most 3% per rail | 0.41% VDD, 0.45% VSS (placement estimate, default activity, not sign-off's check) | flow estimate on place-02 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI function step, c361629 |
-| bench coverage (not yet in CI) | 90% of lines and branches | 98.5% of lines, 98.2% of branches | `signoff run --only coverage`, c3a8d08 |
-| setup and hold in both modes at SS, TT, FF | met | not yet judged (no clock tree) | |
-| hold buffers, clock skew and insertion, idle power | 10% of area, 80 ps and 350 ps, 15% of full load | not yet measured | |
+| page-hit read throughput, two ports | at most 200 cycles per 100 bursts | 200 | bench `test=workload`, d8c8bdf |
+| idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (8 from port acceptance) | bench `test=idle_hit`, d8c8bdf |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI function step, d8c8bdf |
+| bench coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | CI function step, d8c8bdf |
+| setup, both modes | met at SS and FF | -400 ps, 2,840 endpoints failing (mostly port outputs behind the reset nets) | cts-01, b19bb99 |
+| hold, both modes | met at FF | -0.6 ps after repair | cts-01, b19bb99 |
+| clock skew per domain | at most 80 ps | mclk 185, fclk 112, rclk 15, tclk 185 ps | `make targets` on cts-01, 4f7310b |
+| clock insertion per domain | at most 350 ps | mclk 613, fclk 559, rclk 512, tclk 643 ps | `make targets` on cts-01, 4f7310b |
+| hold buffers | within 10% of standard-cell area | 3.2% (6,600 buffers) | `make targets` on cts-01, 4f7310b |
+| SLVT share | at most 32% of cells | 15.2% | `make targets` on cts-01, 4f7310b |
+| utilization at floorplan | 52% | 51.9% | `make targets` on cts-01, 4f7310b |
+| core outline | about 200 x 125 um, 1.6:1 | 238.7 x 149.0 um, 1.60:1 | `make targets` on cts-01, 4f7310b |
+| cells | about 50,000 (estimate); the limits plan 100,000 | 96,603 synthesized, 112,252 after the clock tree | cts-01, b19bb99 |
+| global-route overflow | none | 10 after 30 rounds, in four gcells just above the write-buffer macros | route-01 (first attempt), 41458b4 |
+| idle standard-cell power | at most 15% of full load | not measured on a clock tree yet | |
+| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | not yet run on a routed database | |
+
+The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
+register files as given; their views are typical only, so figures on paths into and out of them rest on that view
+with a 10% derate and are estimates.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: bench and mutants on the RTL (`signoff run --only lock,design,bench,mutants`), synthesis and a legalized global placement without timing repair, the floorplan check and `signoff run --early` on that placement; it ends on a line `ci: N passed, N failed` |
+| `make ci` | the test command that `.ci/run` calls: lock, design, bench, mutants and coverage on the RTL (`signoff run --only`), in the background beside synthesis and a legalized global placement with scan chains, the floorplan and scan check and `signoff run --early` on that placement, then the bench's own fault cases; it ends on a line `ci: N passed, N failed` |
 | `make test` | the bench on the RTL, as sign-off runs it |
-| `make place` | synthesis, floorplan, pin placement, power grid and placement (ORFS with the project's own configuration and hooks) |
-| `make place-report` | utilization, Vt mix and worst slack per clock at SS on the placed database |
-| `make floorplan-check` | the project's floorplan and scan check on the placed database, after its self-test |
+| `make place` | synthesis, scan flops and scan-enable tree, floorplan with the clock cluster at the centre, pins, power grid, placement and the sixteen scan chains |
+| `make cts` | clock trees, then timing repair on the saved tree (`flow/cts_repair.tcl`) |
+| `make global-route`, `make route`, `make final` | global routing, detailed routing with fill cells, and the final report with the GDS |
+| `make signoff` | everything above from a clean checkout, then the whole `signoff run --record`, `make targets`, `make idle-power`, `make scan-flush` and `make reset-sim`; hours, outside CI |
+| `make targets` | outline and utilization, hold-buffer area, SLVT share, clock skew and insertion per domain, on `ODB` and `SPEF`, into the run record `RECORD` |
+| `make idle-power` | gate-level workload run, then idle and full-load power at SS with leakage and clock power apart |
+| `make scan-flush` | a pattern through all sixteen chains of `NETLIST` in Icarus, and its self-test on a cut chain |
+| `make reset-sim` | four-state reset simulation in Icarus on the RTL and on `NETLIST`: no control output unknown after reset |
+| `make place-report`, `make floorplan-check` | utilization, Vt mix and worst slack at SS on the placed database; the floorplan and scan check |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`; not run in CI) |
 
 Tools the project needs: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off),
@@ -65,25 +78,30 @@ and, for `make model`, Rumur. `.ci/run` checks that they are present and install
 
 ## Status
 
+RTL freeze: commit d8c8bdf. From there on an RTL change needs a reason from a report, a review or a failing test,
+and coverage runs in CI (it has run there since a568ece).
+
 Closed:
 - the interface and the specification (`doc/`), the review table with R1 to R13 and S1 to S5, the Murphi models;
-- the full-size RTL at `QUEUE_DEPTH` 8 (the count and the reasoning are in the specification, section Size);
-- the self-checking bench, passing all 12 runs, with the mutants in CI;
-- placement at the specification's clocks with both clocks met at SS (place-03), no global-route overflow;
-- constraints for `func` and `shift`, the flow through placement, the floorplan check and `signoff run --early`
-  in CI.
+- the full-size RTL at `QUEUE_DEPTH` 8, with the fclk-reset window of the command FIFOs closed (the models' rule
+  that a one-domain reset keeps the crossing registers) and the last changes that the first clock tree called for;
+- the self-checking bench, passing all 12 runs, with mutants, coverage and its own fault cases in CI;
+- scan: sixteen chains stitched by placement with lockup latches at the two tree changes, checked in CI, and a flush
+  simulation of a netlist (`make scan-flush`); scan_out is held low outside test mode;
+- the clock muxes and root gates fixed at the core centre;
+- the project's own scripts for the targets that sign-off does not measure (`doc/targets.rst`), and the four-state
+  reset simulation, each with a bad case that it is seen to fail on.
 
 Open:
-- the size: the design has about twice the estimated 50,000 cells at every allowed queue depth (the limits' planned
-  size is 100,000);
-- scan chains are swapped in but not stitched; the clock muxes and root gates are not yet placed at the core centre;
-- clock tree, routing, GDS and the full `signoff run`, with the project's own scripts for skew, hold buffers, SLVT,
-  idle power, reset simulation and scan flush;
-- the protocol models' rule for crossing registers in a one-domain reset is not followed by the RTL, which leaves
-  a window of about one mclk cycle after an fclk reset (Protocol models, section Implementation status);
-- mutants that survive: a macro write clock inverted (not observable), the tracker's clock enable for column timers
-  (no observable effect found), a queue status bit of the dsp port, and the round-robin start of the picker.
-
-The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
-register files as given; their views are typical only, so figures on paths into and out of them rest on that view
-with a 10% derate.
+- timing: the untimed placement of place-04 and the reset-gated outputs missed setup by up to 400 ps after the
+  tree (cts-01); the outputs are fixed in the frozen RTL, and the placement is to be timing-driven again;
+- the clock trees: 512 to 643 ps of insertion against 350, and 112 to 185 ps of skew against 80 (cts-01), mostly
+  delay buffers that balance the free registers against slow ICGx1 subtrees; the frozen RTL uses ICGx4;
+- the size: about twice the estimated 50,000 cells, so the outline is 238.7 x 149.0 um against about 200 x 125;
+- the first routed database and the whole sign-off run (route-01) are from the RTL before freeze (41458b4);
+  `make signoff` rebuilds from the frozen RTL;
+- mutants that survive: a macro write clock inverted, which changes no port output in a zero-delay simulation since
+  the fclk side reads a slot only after its done mark has crossed, and the bank tracker's clock enable for column
+  timers, since a column timer runs only while its bank's fresh mark keeps the gate open and is reloaded by the next
+  ACT before it is read;
+- a zero-delay bench cannot show the crossing hazards; `tb/crossing.sh` makes one synchronizer late, outside CI.
