@@ -16,15 +16,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) MSCH_ROOT=$(CURDIR) MSCH_RTL_FILES="$(abspath $(MSCH_RTL_FILES))" \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-# ORFS does not see the hook scripts or the sourced SDC files as prerequisites: remove the stage results that
-# are older than them, so that the stage runs again.
-FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/scan_enable_tree.tcl flow/macros.tcl flow/pins.tcl \
-  flow/tapcell.tcl flow/clock_cells.tcl flow/pdn.tcl
-define drop_stale
-	@if [ -e $(FLOW_RESULTS)/$(1) ] && [ -n "$$(find $(2) -newer $(FLOW_RESULTS)/$(1))" ]; then \
-	  echo "flow: $(1) is older than $$(find $(2) -newer $(FLOW_RESULTS)/$(1) | head -3 | tr '\n' ' ')"; \
-	  rm -f $(FLOW_RESULTS)/$(3); \
-	fi
+# ORFS judges stages by date, and sees neither the hook scripts nor the SDC files as inputs. Before each stage,
+# scripts/flow_stamps.py keeps the results whose inputs' content is unchanged and removes the rest; after it, the
+# stage's input hash is recorded.
+FLOW_STAMPS = $(PYTHON) scripts/flow_stamps.py --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps
+define stamps_refresh
+	@$(FLOW_STAMPS) refresh
+endef
+define stamps_record
+	@$(FLOW_STAMPS) record --stage $(1)
 endef
 
 # Run one ORFS target (the second argument, else the stage's name) with its log under the work folder; show the
@@ -38,35 +38,44 @@ endef
 .PHONY: synth floorplan place place-report floorplan-check early power-sources ir-estimate cts global-route route final
 
 synth:
-	$(call drop_stale,1_synth.sdc,constraints/*.sdc,1_synth.odb 1_synth.sdc)
+	$(call stamps_refresh)
 	$(call orfs_stage,synth)
+	$(call stamps_record,synth)
 
 floorplan: synth
-	$(call drop_stale,2_1_floorplan.odb,$(FLOORPLAN_INPUTS),2_*)
+	$(call stamps_refresh)
 	$(call orfs_stage,floorplan)
+	$(call stamps_record,floorplan)
 
 # global placement, then scan stitching, repair and detailed placement
 place: floorplan
-	$(call drop_stale,3_4_place_resized.odb,flow/global_place_after.tcl flow/scan_stitch.tcl,3_4_* 3_5_* 3_place.*)
+	$(call stamps_refresh)
 	$(call orfs_stage,place)
+	$(call stamps_record,place)
 
 # clock trees, then timing repair against the port budgets of the built tree
 cts: place
-	$(call drop_stale,4_1_cts.odb,flow/cts_setup.tcl flow/post_cts.tcl flow/cts_repair.tcl constraints/*.sdc,4_* 5_* 6_*)
+	$(call stamps_refresh)
 	$(call orfs_stage,cts)
 	$(call orfs_stage,cts-repair,run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair)
+	$(call stamps_record,cts)
 
 # Global routing alone, where congestion and timing are judged before detailed routing starts
 global-route: cts
+	$(call stamps_refresh)
 	$(call orfs_stage,global-route,$(abspath $(FLOW_RESULTS))/5_1_grt.odb)
+	$(call stamps_record,global-route)
 
 route: global-route
+	$(call stamps_refresh)
 	$(call orfs_stage,route)
+	$(call stamps_record,route)
 
 # fill, final report and GDS
 final: route
-	$(call drop_stale,6_1_fill.odb,flow/final_rc.tcl,6_*)
+	$(call stamps_refresh)
 	$(call orfs_stage,finish)
+	$(call stamps_record,final)
 
 # utilization, Vt mix and worst slack per clock at SS, in each mode
 place-report: place

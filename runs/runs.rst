@@ -99,6 +99,16 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
      - 112,252
      - 14,950
+   * - route-01
+     - 41458b4
+     - global route only, twice; detailed routing not started
+     - -
+     - -
+     - -
+     - 10 after 30 rounds, 16 after 15
+     - -
+     - 112,252
+     - 14,950
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.

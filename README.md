@@ -32,7 +32,7 @@ uncertainties and placement parasitics.
 | utilization at floorplan | 52% | 51.9% | `make targets` on cts-01, 4f7310b |
 | core outline | about 200 x 125 um, 1.6:1 | 238.7 x 149.0 um, 1.60:1 | `make targets` on cts-01, 4f7310b |
 | cells | about 50,000 (estimate); the limits plan 100,000 | 96,603 synthesized, 112,252 after the clock tree | cts-01, b19bb99 |
-| global-route overflow | none | 10 after 30 rounds, in four gcells just above the write-buffer macros | route-01 (first attempt), 41458b4 |
+| global-route overflow | none | 10 units after 30 rounds, 16 after 15, in gcells along the write-buffer macros' edges | route-01, 41458b4 |
 | idle standard-cell power | at most 15% of full load | not measured on a clock tree yet | |
 | whole sign-off, both modes, SS TT FF | SIGNOFF PASS | not yet run on a routed database | |
 
@@ -98,8 +98,10 @@ Open:
 - the clock trees: 512 to 643 ps of insertion against 350, and 112 to 185 ps of skew against 80 (cts-01), mostly
   delay buffers that balance the free registers against slow ICGx1 subtrees; the frozen RTL uses ICGx4;
 - the size: about twice the estimated 50,000 cells, so the outline is 238.7 x 149.0 um against about 200 x 125;
-- the first routed database and the whole sign-off run (route-01) are from the RTL before freeze (41458b4);
-  `make signoff` rebuilds from the frozen RTL;
+- routing, GDS and the whole sign-off run: route-01's global route ended with overflow along the write-buffer
+  macros' edges, and the flow's stage failed on it, so detailed routing was not started (runs/route-01); the
+  databases so far are from the RTL before freeze, and `make signoff` rebuilds from the frozen RTL;
+- every open item, with its figure, stands in `signoff/pending`;
 - mutants that survive: a macro write clock inverted, which changes no port output in a zero-delay simulation since
   the fclk side reads a slot only after its done mark has crossed, and the bank tracker's clock enable for column
   timers, since a column timer runs only while its bank's fresh mark keeps the gate open and is reloaded by the next
