@@ -84,10 +84,8 @@ export MSCH_HOLD_BUFFER_PERCENT = 10
 export MSCH_TNS_END_PERCENT = 100
 export MSCH_REPAIR_ITERATIONS = 0
 
-# Global routing: constraints read again from the repository. Timing is repaired after the clock tree only; the
-# repair after global routing is skipped, since the router stops (DRT-9419) after one on a far-missed clock.
-export PRE_GLOBAL_ROUTE_TCL = $(MSCH_ROOT)/flow/pre_grt.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing is a stage of our own (flow/global_route.tcl), which reads the constraints again from the
+# repository. Timing is repaired after the clock tree only.
 
 # The first global route took 56 minutes, 30 of them in 30 rounds against overflow, and ended with 10 units in
 # four gcells of zero capacity just above the write-buffer macros' top edge; after 15 rounds 31 were left

@@ -63,7 +63,7 @@ cts: place
 # Global routing alone, where congestion and timing are judged before detailed routing starts
 global-route: cts
 	$(call stamps_refresh)
-	$(call orfs_stage,global-route,$(abspath $(FLOW_RESULTS))/5_1_grt.odb)
+	$(call orfs_stage,global-route,run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
 	$(call stamps_record,global-route)
 
 route: global-route

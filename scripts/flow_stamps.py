@@ -28,7 +28,7 @@ STAGES = [
       "3_4_place_resized.odb", "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"]),
     ("cts", ["flow/cts_setup.tcl", "flow/post_cts.tcl", "flow/cts_repair.tcl"],
      ["4_1_cts_tree.odb", "4_1_cts_tree.sdc", "4_1_cts.odb", "4_cts.odb", "4_cts.sdc"]),
-    ("global-route", ["flow/pre_grt.tcl"], ["5_1_grt.odb", "5_1_grt.sdc"]),
+    ("global-route", ["flow/global_route.tcl"], ["5_1_grt.odb", "5_1_grt.sdc"]),
     ("route", [], ["5_2_route.odb", "5_2_route.sdc", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"]),
     ("final", ["flow/final_rc.tcl"], ["6_1_fill.odb", "6_1_fill.sdc", "6_final.odb", "6_final.sdc", "6_final.v",
                                       "6_final.spef", "6_final.gds"]),

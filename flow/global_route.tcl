@@ -1,0 +1,21 @@
+# Global routing as a stage of our own, run through ORFS's run target. The flow's own stage routes again
+# incrementally after power recovery without the congestion flag, and so fails on any overflow that is left even
+# when the route itself allows it (runs/route-01). Whether the overflow is acceptable is judged from the report
+# before detailed routing starts.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+set ::clock_tree_built 1
+source $::env(MSCH_FLOW_SDC)
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
