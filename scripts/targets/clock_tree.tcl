@@ -3,14 +3,7 @@
 source [file join [file dirname [info script]] read_design.tcl]
 
 # SS views of every Vt, and the register files' only (typical) view
-foreach vt {LVT RVT SLVT} {
-  foreach library [glob $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz \
-                        $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib] {
-    read_liberty $library
-  }
-}
-read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
-read_liberty $kit/lib/NLDM/fakeregfile_128x64.lib
+source [file join [file dirname [info script]] ../../flow/slow_libraries.tcl]
 
 # every logic cell needs a timing view
 set missing {}
