@@ -26,6 +26,9 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# supply pins of the cells that the tree and the repairs added
+global_connect
+
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

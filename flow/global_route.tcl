@@ -16,6 +16,9 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# supply pins of the cells that the tree and the repairs added
+global_connect
+
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
