@@ -89,19 +89,23 @@ runs are named by their plusargs (for example ``test=reset,reset=mclk``).
      - costs skew and insertion targets
      - Muxes and root gates together at the core centre, mclk and tclk side by side at mid-south, budget 25 + 45 +
        50 + 30 + 190 ps.
-     - Clock tree at SS and the project's skew and insertion script (later stage).
+     - Clock tree at SS and the project's skew and insertion script (``make targets``). In run cts-01 the muxes and
+       gates sit at the centre, and the trees missed: insertion 512 to 643 ps and skew up to 185 ps with placement
+       parasitics, mostly delay buffers that match the free registers to slow ICGx1 subtrees. Open.
    * - R12
      - Ungated tracker, picker and back-end flops make idle power 19 to 28% of a two-port read run.
      - costs idle-power target
      - Tracker rows and timers gated on activity, back end behind the mclk gates, full load measured with all four
        ports, Vt swap by slack.
-     - Idle-power script at SS on the ``test=workload`` phases (later stage).
+     - Idle-power script at SS on the ``test=workload`` phases (``make idle-power``). Not yet run on a database
+       with a clock tree. Open.
    * - R13
      - The P2 budget of 1,076 ps ignored clock-to-output, setup and OCV, which leave about 910 ps for about 21 LVT
        levels.
      - minor
      - Budget of 910 ps. Per-bank legality is registered one cycle ahead, so P2 is a select, a pick and the update.
-     - Placed timing at SS with scan flops, gates, OCV and uncertainty; worst P2 path in the run record.
+     - Placed timing at SS with scan flops, gates, OCV and uncertainty; worst P2 path in the run record. Met with
+       116 ps to spare in place-03; missed by 89 ps in the untimed placement of place-04. Open.
    * - S1
      - A starved WR to an open bank waits behind page-hit RDs to other banks every two cycles, because each RD
        restarts the read-to-write turnaround, so the WR is never legal in the next cycle.
