@@ -4,14 +4,16 @@ design = "design.json"
 # about 112,000 cells and 21 macros, flat: every tool gets four times its usual time
 patience = 4
 
-# The database may be taken from an earlier stage while working, for example -D stage=3_place.
+# The database may be taken from an earlier stage or another work folder while working, for example
+# -D stage=4_cts -D flow=build/flow2.
 [vars]
 stage = "6_final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/results/asap7/msch/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/msch/base/$stage.odb"
-gds = "build/flow/results/asap7/msch/base/6_final.gds"
+synth = "$flow/results/asap7/msch/base/1_2_yosys.v"
+odb = "$flow/results/asap7/msch/base/$stage.odb"
+gds = "$flow/results/asap7/msch/base/6_final.gds"
 
 [[mode]]
 name = "func"
