@@ -109,6 +109,26 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
      - 112,252
      - 14,950
+   * - place-05
+     - d9b5b0e
+     - placement of the frozen RTL (d8c8bdf), untimed
+     - -271.3 / -114.5
+     - -146,894
+     - not judged
+     - -
+     - -
+     - 101,333
+     - 13,851
+   * - cts-02
+     - d9b5b0e
+     - clock tree of place-05, hold repair
+     - -303.6 (worst of both)
+     - -258,410
+     - -0.06 ps, 3,178 buffers
+     - -
+     - -
+     - 106,410
+     - -
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.

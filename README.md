@@ -6,9 +6,9 @@ bursts, queues them per port and issues one DRAM command per 900 MHz memory-cloc
 engine, by QoS class, then page hits, then age. Write data waits in a shared write buffer and read data returns through
 a reorder buffer per port. It is built flat in ASAP7 as one level, `msch`, with 21 SRAM macros.
 
-![Clock muxes and root gates at the core centre, with the clock trunks from the ports](runs/cts-01/clock-cluster.png)
+![Clock muxes and root gates at the core centre, with the clock trunks from the ports](runs/cts-02/layout.png)
 
-The clock-tree database of run cts-01: macros in green, the clock muxes and the 22 root clock gates in yellow at the
+The clock-tree database of run cts-02: macros in green, the clock muxes and the 22 root clock gates in yellow at the
 core centre, and the clock trunks from their ports.
 
 ## Targets and results
@@ -23,15 +23,15 @@ uncertainties and placement parasitics.
 | idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (8 from port acceptance) | bench `test=idle_hit`, d8c8bdf |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI function step, d8c8bdf |
 | bench coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | CI function step, d8c8bdf |
-| setup, both modes | met at SS and FF | -400 ps, 2,840 endpoints failing (mostly port outputs behind the reset nets) | cts-01, b19bb99 |
-| hold, both modes | met at FF | -0.6 ps after repair | cts-01, b19bb99 |
-| clock skew per domain | at most 80 ps | mclk 185, fclk 112, rclk 15, tclk 185 ps | `make targets` on cts-01, 4f7310b |
-| clock insertion per domain | at most 350 ps | mclk 613, fclk 559, rclk 512, tclk 643 ps | `make targets` on cts-01, 4f7310b |
-| hold buffers | within 10% of standard-cell area | 3.2% (6,600 buffers) | `make targets` on cts-01, 4f7310b |
-| SLVT share | at most 32% of cells | 15.2% | `make targets` on cts-01, 4f7310b |
-| utilization at floorplan | 52% | 51.9% | `make targets` on cts-01, 4f7310b |
-| core outline | about 200 x 125 um, 1.6:1 | 238.7 x 149.0 um, 1.60:1 | `make targets` on cts-01, 4f7310b |
-| cells | about 50,000 (estimate); the limits plan 100,000 | 96,603 synthesized, 112,252 after the clock tree | cts-01, b19bb99 |
+| setup, both modes | met at SS and FF | -303.6 ps after the tree, failing endpoints mostly queue registers (-400 ps before the RTL freeze, mostly port outputs) | cts-02, d9b5b0e (cts-01, b19bb99) |
+| hold, both modes | met at FF | -0.06 ps after repair | cts-02, d9b5b0e |
+| clock skew per domain | at most 80 ps | mclk 67, fclk 79, rclk 31, tclk 143 ps | `make targets` on cts-02, d9b5b0e |
+| clock insertion per domain | at most 350 ps | mclk 396, fclk 436, rclk 371, tclk 467 ps | `make targets` on cts-02, d9b5b0e |
+| hold buffers | within 10% of standard-cell area | 1.6% (3,178 buffers) | `make targets` on cts-02, d9b5b0e |
+| SLVT share | at most 32% of cells | 15.7% | `make targets` on cts-02, d9b5b0e |
+| utilization at floorplan | 52% | 52.3% | `make targets` on cts-02, d9b5b0e |
+| core outline | about 200 x 125 um, 1.6:1 | 236.5 x 148.0 um, 1.60:1 | `make targets` on cts-02, d9b5b0e |
+| cells | about 50,000 (estimate); the limits plan 100,000 | 96,603 synthesized (RTL before freeze), 106,410 logic cells after the tree and hold repair | cts-02, d9b5b0e |
 | global-route overflow | none | 10 units after 30 rounds, 16 after 15, in gcells along the write-buffer macros' edges | route-01, 41458b4 |
 | idle standard-cell power | at most 15% of full load | not measured on a clock tree yet | |
 | whole sign-off, both modes, SS TT FF | SIGNOFF PASS | not yet run on a routed database | |
@@ -93,10 +93,10 @@ Closed:
   reset simulation, each with a bad case that it is seen to fail on.
 
 Open:
-- timing: the untimed placement of place-04 and the reset-gated outputs missed setup by up to 400 ps after the
-  tree (cts-01); the outputs are fixed in the frozen RTL, and the placement is to be timing-driven again;
-- the clock trees: 512 to 643 ps of insertion against 350, and 112 to 185 ps of skew against 80 (cts-01), mostly
-  delay buffers that balance the free registers against slow ICGx1 subtrees; the frozen RTL uses ICGx4;
+- timing: with the frozen RTL the port outputs meet, but the untimed placement leaves the queue registers up to
+  304 ps short after the tree (cts-02); the placement is to be timing-driven again, or repaired before the tree;
+- the clock trees: 371 to 467 ps of insertion against 350, and 143 ps of skew over the three trees in shift against
+  80 (cts-02); each tree is balanced alone, and the three need one latency target;
 - the size: about twice the estimated 50,000 cells, so the outline is 238.7 x 149.0 um against about 200 x 125;
 - routing, GDS and the whole sign-off run: route-01's global route ended with overflow along the write-buffer
   macros' edges, and the flow's stage failed on it, so detailed routing was not started (runs/route-01); the
