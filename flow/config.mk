@@ -68,9 +68,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 export PRE_RESIZE_TCL = $(MSCH_ROOT)/flow/global_place_after.tcl
 
 # Clock tree: clock wires estimated on M5, SLVT buffers. The port budgets follow the built tree, so the SDC is
-# read again after it. Repair follows in flow/cts_repair.tcl, whose setup pass is bounded or left out
-# (MSCH_REPAIR_ITERATIONS = 0): on the first tree, with outputs behind the reset nets, an iteration took up to
-# 14 s with 2,840 endpoints failing (runs/cts-01).
+# read again after it. Repair follows in flow/cts_repair.tcl, whose setup pass is bounded: on the first tree,
+# with outputs behind the reset nets, an iteration took up to 14 s with 2,840 endpoints failing (runs/cts-01).
 export PRE_CTS_TCL = $(MSCH_ROOT)/flow/cts_setup.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL
@@ -82,7 +81,7 @@ export MSCH_FLOW_SDC = $(MSCH_ROOT)/constraints/msch_flow.sdc
 export HOLD_SLACK_MARGIN = 0
 export MSCH_HOLD_BUFFER_PERCENT = 10
 export MSCH_TNS_END_PERCENT = 100
-export MSCH_REPAIR_ITERATIONS = 0
+export MSCH_REPAIR_ITERATIONS = 2000
 
 # Global routing is a stage of our own (flow/global_route.tcl), which reads the constraints again from the
 # repository. Timing is repaired after the clock tree only.
