@@ -31,10 +31,10 @@ uncertainties and placement parasitics.
 | SLVT share | at most 32% of cells | 15.7% | `make targets` on cts-02, d9b5b0e |
 | utilization at floorplan | 52% | 52.3% | `make targets` on cts-02, d9b5b0e |
 | core outline | about 200 x 125 um, 1.6:1 | 236.5 x 148.0 um, 1.60:1 | `make targets` on cts-02, d9b5b0e |
-| cells | about 50,000 (estimate); the limits plan 100,000 | 96,603 synthesized (RTL before freeze), 106,410 logic cells after the tree and hold repair | cts-02, d9b5b0e |
+| cells | about 50,000 (estimate); the limits plan 100,000 | 94,234 synthesized, 106,410 logic cells after the tree and hold repair | cts-02, d9b5b0e |
 | global-route overflow | none | 10 units after 30 rounds, 16 after 15, in gcells along the write-buffer macros' edges | route-01, 41458b4 |
 | idle standard-cell power | at most 15% of full load | not measured on a clock tree yet | |
-| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | not yet run on a routed database | |
+| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | no routed database yet; on cts-02's clock-tree database 13 checks pass (lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, placement, macros, goals), rtl is open, and timing, power, IR, routing, DRC and LVS have nothing to judge | `signoff run --record` on cts-02, 4993d7b |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
 register files as given; their views are typical only, so figures on paths into and out of them rest on that view
