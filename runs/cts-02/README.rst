@@ -30,7 +30,19 @@ Tree (``make targets`` on the saved tree, before repair)::
     tclk  skew 143.1 ps  insertion 466.6 ps   (all three trees in shift)
 
 Hold repair without margin placed 3,178 buffers, against 6,600 in cts-01, and left the worst hold slack at
--0.06 ps. Setup after the tree was -303.6 ps with a TNS of -258 ns; a setup pass followed (see the run table).
+-0.06 ps. Setup after the tree was -303.6 ps with a TNS of -258 ns.
+
+A setup repair on the saved tree followed (``MSCH_REPAIR_ITERATIONS=300`` on the command line, 8 threads, beside a
+sign-off run). Unlike cts-01's, it converges: the worst endpoints move from the queue candidates to the tracker,
+and the failing endpoints' TNS falls from -258 ns to -20 ns, though the pass ran past its 300 iterations and had not
+finished when this record was written::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
+          0*  |       0 |       0 |        0 |      0 |     0 |    +0.0% | -303.626 |   -79287.4 |  -258398.7 |   2647
+        250*  |       3 |     212 |       39 |      0 |    11 |    +0.0% |  -97.375 |   -72481.6 |   -52714.9 |   2647
+        422*  |       5 |     346 |       63 |      0 |    15 |    +0.1% |  -96.009 |   -70121.2 |   -20493.4 |   2647
+
+It made no database, so the targets and the sign-off run below are on the tree after hold repair alone.
 
 .. list-table::
    :header-rows: 1
