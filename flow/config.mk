@@ -15,7 +15,10 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Flop arrays and the picker's recovery state keep the RTL's registers and names, so that sign-off's comparison
+# with the RTL pairs every register (flow/synth_flops.tcl).
+export SYNTH_CANONICALIZE_TCL = $(MSCH_ROOT)/flow/synth_flops.tcl
+export SYNTH_ARGS = -noabc -nofsm
 
 # the reorder and write buffers
 MACRO_VIEWS = $(FLOW_HOME)/platforms/asap7
@@ -41,8 +44,9 @@ export PRE_FLOORPLAN_TCL = $(MSCH_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(MSCH_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(MSCH_ROOT)/flow/pins.tcl
 
-# Rows end 4 um beside a macro, so the pin channels (4 um, or 8 um for a facing pair) hold no rows at all.
-export MACRO_ROWS_HALO_X = 4.0
+# Rows end 5.4 um beside a macro, so the pin channels between two macros (7.7 um in the reorder row, 10.8 um in
+# the write buffer) hold no rows at all.
+export MACRO_ROWS_HALO_X = 5.4
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(MSCH_ROOT)/flow/tapcell.tcl
 export POST_TAPCELL_TCL = $(MSCH_ROOT)/flow/clock_cells.tcl
@@ -53,11 +57,12 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# Placement. The placer's timing-driven mode stalled for over ten minutes in its first repair_design, where the
-# same repair on a finished placement takes two, so timing is left to the repair after global placement and
-# after the clock tree.
+# Placement, timing-driven. The placer's timing-driven mode had stalled for over ten minutes in its first
+# repair_design, because it removes every buffer first and so joined the scan-enable tree into one net of 15,500
+# pins again; the tree's buffers are now dont_touch through global placement (flow/scan_enable_tree.tcl). Untimed,
+# the queue paths missed by 271 ps at placement (place-05), where the timing-driven placement of place-03 met them.
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Global placement can leave a driver in a channel beside the 34 um write-buffer macros, more than the default
@@ -90,6 +95,10 @@ export MSCH_REPAIR_ITERATIONS = 2000
 # four gcells of zero capacity just above the write-buffer macros' top edge; after 15 rounds 31 were left
 # (runs/route-01). The route stops after 15 rounds, and the detailed router takes what is left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# ECO on the routed database (flow/eco.tcl): setup repair bounded, hold repaired with a small margin at both corners
+export MSCH_ECO_SETUP_ITERATIONS = 300
+export MSCH_ECO_HOLD_MARGIN = 5
 
 # final report: M8 and M9 resistance, which the platform leaves out
 export PRE_FINAL_REPORT_TCL = $(MSCH_ROOT)/flow/final_rc.tcl

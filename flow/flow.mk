@@ -35,7 +35,7 @@ define orfs_stage
 	@TMPDIR=/tmp $(ORFS) $(or $(2),$(1)) > $(FLOW_WORK)/$(1).log 2>&1 || { tail -40 $(FLOW_WORK)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-report floorplan-check early power-sources ir-estimate cts global-route route final
+.PHONY: synth floorplan place place-report floorplan-check early power-sources ir-estimate cts global-route route eco final
 
 synth:
 	$(call stamps_refresh)
@@ -71,8 +71,15 @@ route: global-route
 	$(call orfs_stage,route)
 	$(call stamps_record,route)
 
-# fill, final report and GDS
-final: route
+# Timing ECO on the routed database (flow/eco.tcl): repair against extracted parasitics, route the changes, and
+# write the fill stage's result, from which the final report and GDS follow.
+eco: route
+	$(call stamps_refresh)
+	$(call orfs_stage,eco,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call stamps_record,eco)
+
+# final report and GDS
+final: eco
 	$(call stamps_refresh)
 	$(call orfs_stage,finish)
 	$(call stamps_record,final)

@@ -1,6 +1,7 @@
 # Macros: the reorder buffers stand in one row under the port bands, four under each port's quarter of the north
 # edge, and the write buffer sits flush with the south core edge at the centre. Every macro is upright, R0 or
-# its mirror MY, and mirrored pairs face each other across a shared pin channel under a hard placement blockage.
+# its mirror MY, and its pin edge faces a channel under a hard placement blockage: a channel shared by a mirrored
+# pair in the reorder row, a channel of its own for each write-buffer macro.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -80,31 +81,30 @@ for {set port 0} {$port < 4} {incr port} {
   }
 }
 
-# write buffer: data lanes 0 and 1 as a facing pair, the strobe macro with its own channel, lanes 2 and 3
+# Write buffer: five macros in a row flush with the south core edge at the centre, all R0, each with a pin channel
+# of its own on its west edge. With mirrored pairs facing one 8 um channel, 424 pins shared a channel whose
+# vertical tracks could not carry them out, and the global route overflowed there (runs/route-01, runs/place-06).
 set write_data [macros_of fakeregfile_128x64 \
   {^u_write_buffer\.gen_data_sram\[([0-3])\]()\.u_sram\.u_macro$} 4]
 set write_strobe [macros_of fakeregfile_128x64 {^u_write_buffer\.u_strobe_sram()()\.u_macro$} 1]
 set write_master [[ord::get_db] findMaster fakeregfile_128x64]
 set write_width [ord::dbu_to_microns [$write_master getWidth]]
-set write_height [ord::dbu_to_microns [$write_master getHeight]]
-set write_channel 8.0
-set single_channel 4.0
-set row_width [expr {5 * $write_width + 2 * $write_channel + $single_channel + $back_gap}]
+set write_channel 10.8
+set row_width [expr {5 * ($write_width + $write_channel)}]
 set x [expr {($core_x0 + $core_x1 - $row_width) / 2.0}]
-set lane0 [dict get $write_data {0 {}}]
-set lane1 [dict get $write_data {1 {}}]
-set strobe [dict get $write_strobe {{} {}}]
-set lane2 [dict get $write_data {2 {}}]
-set lane3 [dict get $write_data {3 {}}]
-put $lane0 $x $core_y0 MY
-set x [expr {$x + $write_width + $write_channel}]
-put $lane1 $x $core_y0 R0
-set x [expr {$x + $write_width + $single_channel}]
-put $strobe $x $core_y0 R0
-set x [expr {$x + $write_width + $back_gap}]
-put $lane2 $x $core_y0 MY
-set x [expr {$x + $write_width + $write_channel}]
-put $lane3 $x $core_y0 R0
-channel $lane0 $lane1
-channel $lane1 $strobe
-channel $lane2 $lane3
+# The first macro's channel has rows beyond the macro's row halo, so only that part is blocked.
+set channel_width $::env(MACRO_ROWS_HALO_X)
+foreach key {{0 {}} {1 {}} strobe {2 {}} {3 {}}} {
+  if {$key eq "strobe"} {
+    set inst [dict get $write_strobe {{} {}}]
+  } else {
+    set inst [dict get $write_data $key]
+  }
+  set x [expr {$x + $write_channel}]
+  put $inst $x $core_y0 R0
+  set box [$inst getBBox]
+  set channel_x0 [expr {[$box xMin] - [ord::microns_to_dbu $channel_width]}]
+  odb::dbBlockage_create [ord::get_db_block] $channel_x0 [$box yMin] [$box xMin] [$box yMax]
+  set channel_width $write_channel
+  set x [expr {$x + $write_width}]
+}

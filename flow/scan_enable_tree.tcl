@@ -3,6 +3,9 @@
 # changes, which took longer than the whole placement. The pins are split in name order, so that each leaf
 # buffer serves cells of one register group: leaf buffers drive at most 32 pins, trunk buffers at most 24
 # leaves, and the port drives the trunk buffers. Placement then puts each buffer among its loads.
+# The tree's nets are dont_touch until global placement ends, since the timing-driven placer first removes every
+# buffer, which would leave the one big net again (flow/global_place_after.tcl releases them). A dont_touch on the
+# buffers themselves stops its repair from buffering the trunk nets (RSZ-3006).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,10 +26,12 @@ proc scan_enable_level {pins size master_name prefix} {
       $iterm connect $net
     }
     lappend inputs [$buffer findITerm A]
+    lappend ::scan_enable_nets $net
   }
   return $inputs
 }
 
+set ::scan_enable_nets {}
 set sinks {}
 foreach iterm [$scan_enable getITerms] {
   lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
@@ -36,6 +41,9 @@ set leaves [scan_enable_level $sinks 32 BUFx4f_ASAP7_75t_R scan_enable_leaf]
 set trunks [scan_enable_level $leaves 24 BUFx12f_ASAP7_75t_R scan_enable_trunk]
 foreach input $trunks {
   $input connect $scan_enable
+}
+foreach net $::scan_enable_nets {
+  $net setDoNotTouch 1
 }
 
 utl::info FLW 905 [format "scan_enable_tree: %d pins, %d leaf and %d trunk buffers" \

@@ -16,7 +16,8 @@ import time
 
 # stage: (inputs, results), in flow order; inputs accumulate from stage to stage
 STAGES = [
-    ("synth", ["design.json", "constraints/msch_flow.sdc", "constraints/msch_func.sdc", "flow/config.mk"],
+    ("synth", ["design.json", "constraints/msch_flow.sdc", "constraints/msch_func.sdc", "flow/config.mk",
+               "flow/synth_flops.tcl"],
      ["clock_period.txt", "mem.json", "1_1_yosys_canonicalize.rtlil", "1_2_yosys.v", "1_2_yosys.sdc",
       "1_synth.odb", "1_synth.sdc"]),
     ("floorplan", ["flow/floorplan.tcl", "flow/scan_swap.tcl", "flow/scan_enable_tree.tcl", "flow/macros.tcl",
@@ -30,8 +31,8 @@ STAGES = [
      ["4_1_cts_tree.odb", "4_1_cts_tree.sdc", "4_1_cts.odb", "4_cts.odb", "4_cts.sdc"]),
     ("global-route", ["flow/global_route.tcl"], ["5_1_grt.odb", "5_1_grt.sdc"]),
     ("route", [], ["5_2_route.odb", "5_2_route.sdc", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"]),
-    ("final", ["flow/final_rc.tcl"], ["6_1_fill.odb", "6_1_fill.sdc", "6_final.odb", "6_final.sdc", "6_final.v",
-                                      "6_final.spef", "6_final.gds"]),
+    ("eco", ["flow/eco.tcl"], ["6_1_fill.odb", "6_1_fill.sdc"]),
+    ("final", ["flow/final_rc.tcl"], ["6_final.odb", "6_final.sdc", "6_final.v", "6_final.spef", "6_final.gds"]),
 ]
 
 

@@ -36,38 +36,37 @@ output_ns = [0.0, 5.0]
 # for the current outline, and to be printed again whenever the outline changes.
 [power]
 sources.VDD = [
-  ["M9", 8.560, 20.680], ["M9", 8.560, 26.680], ["M9", 8.560, 32.680], ["M9", 16.560, 20.680], ["M9", 16.560, 26.680], ["M9", 16.560, 32.680],
-  ["M9", 56.560, 20.680], ["M9", 56.560, 26.680], ["M9", 56.560, 32.680], ["M9", 64.560, 20.680], ["M9", 64.560, 26.680], ["M9", 64.560, 32.680],
-  ["M9", 104.560, 20.680], ["M9", 104.560, 26.680], ["M9", 104.560, 32.680], ["M9", 112.560, 20.680], ["M9", 112.560, 26.680], ["M9", 112.560, 32.680],
-  ["M9", 152.560, 20.680], ["M9", 152.560, 26.680], ["M9", 152.560, 32.680], ["M9", 160.560, 20.680], ["M9", 160.560, 26.680], ["M9", 160.560, 32.680],
-  ["M9", 208.560, 20.680], ["M9", 208.560, 26.680], ["M9", 208.560, 32.680], ["M9", 216.560, 20.680], ["M9", 216.560, 26.680], ["M9", 216.560, 32.680],
-  ["M9", 8.560, 70.680], ["M9", 8.560, 76.680], ["M9", 8.560, 82.680], ["M9", 16.560, 70.680], ["M9", 16.560, 76.680], ["M9", 16.560, 82.680],
-  ["M9", 56.560, 70.680], ["M9", 56.560, 76.680], ["M9", 56.560, 82.680], ["M9", 64.560, 70.680], ["M9", 64.560, 76.680], ["M9", 64.560, 82.680],
-  ["M9", 104.560, 70.680], ["M9", 104.560, 76.680], ["M9", 104.560, 82.680], ["M9", 112.560, 70.680], ["M9", 112.560, 76.680], ["M9", 112.560, 82.680],
-  ["M9", 152.560, 70.680], ["M9", 152.560, 76.680], ["M9", 152.560, 82.680], ["M9", 160.560, 70.680], ["M9", 160.560, 76.680], ["M9", 160.560, 82.680],
-  ["M9", 208.560, 70.680], ["M9", 208.560, 76.680], ["M9", 208.560, 82.680], ["M9", 216.560, 70.680], ["M9", 216.560, 76.680], ["M9", 216.560, 82.680],
-  ["M9", 8.560, 120.680], ["M9", 8.560, 126.680], ["M9", 8.560, 132.680], ["M9", 16.560, 120.680], ["M9", 16.560, 126.680], ["M9", 16.560, 132.680],
-  ["M9", 56.560, 120.680], ["M9", 56.560, 126.680], ["M9", 56.560, 132.680], ["M9", 64.560, 120.680], ["M9", 64.560, 126.680], ["M9", 64.560, 132.680],
-  ["M9", 104.560, 120.680], ["M9", 104.560, 126.680], ["M9", 104.560, 132.680], ["M9", 112.560, 120.680], ["M9", 112.560, 126.680], ["M9", 112.560, 132.680],
-  ["M9", 152.560, 120.680], ["M9", 152.560, 126.680], ["M9", 152.560, 132.680], ["M9", 160.560, 120.680], ["M9", 160.560, 126.680], ["M9", 160.560, 132.680],
-  ["M9", 208.560, 120.680], ["M9", 208.560, 126.680], ["M9", 208.560, 132.680], ["M9", 216.560, 120.680], ["M9", 216.560, 126.680], ["M9", 216.560, 132.680]
+  ["M9", 8.560, 19.870], ["M9", 8.560, 25.870], ["M9", 8.560, 31.870], ["M9", 56.560, 19.870], ["M9", 56.560, 25.870], ["M9", 56.560, 31.870],
+  ["M9", 64.560, 19.870], ["M9", 64.560, 25.870], ["M9", 64.560, 31.870], ["M9", 104.560, 19.870], ["M9", 104.560, 25.870], ["M9", 104.560, 31.870],
+  ["M9", 112.560, 19.870], ["M9", 112.560, 25.870], ["M9", 112.560, 31.870], ["M9", 152.560, 19.870], ["M9", 152.560, 25.870], ["M9", 152.560, 31.870],
+  ["M9", 160.560, 19.870], ["M9", 160.560, 25.870], ["M9", 160.560, 31.870], ["M9", 200.560, 19.870], ["M9", 200.560, 25.870], ["M9", 200.560, 31.870],
+  ["M9", 208.560, 19.870], ["M9", 208.560, 25.870], ["M9", 208.560, 31.870], ["M9", 8.560, 69.870], ["M9", 8.560, 75.870], ["M9", 8.560, 81.870],
+  ["M9", 56.560, 69.870], ["M9", 56.560, 75.870], ["M9", 56.560, 81.870], ["M9", 64.560, 69.870], ["M9", 64.560, 75.870], ["M9", 64.560, 81.870],
+  ["M9", 104.560, 69.870], ["M9", 104.560, 75.870], ["M9", 104.560, 81.870], ["M9", 112.560, 69.870], ["M9", 112.560, 75.870], ["M9", 112.560, 81.870],
+  ["M9", 152.560, 69.870], ["M9", 152.560, 75.870], ["M9", 152.560, 81.870], ["M9", 160.560, 69.870], ["M9", 160.560, 75.870], ["M9", 160.560, 81.870],
+  ["M9", 200.560, 69.870], ["M9", 200.560, 75.870], ["M9", 200.560, 81.870], ["M9", 208.560, 69.870], ["M9", 208.560, 75.870], ["M9", 208.560, 81.870],
+  ["M9", 8.560, 119.870], ["M9", 8.560, 125.870], ["M9", 8.560, 131.870], ["M9", 56.560, 119.870], ["M9", 56.560, 125.870], ["M9", 56.560, 131.870],
+  ["M9", 64.560, 119.870], ["M9", 64.560, 125.870], ["M9", 64.560, 131.870], ["M9", 104.560, 119.870], ["M9", 104.560, 125.870], ["M9", 104.560, 131.870],
+  ["M9", 112.560, 119.870], ["M9", 112.560, 125.870], ["M9", 112.560, 131.870], ["M9", 152.560, 119.870], ["M9", 152.560, 125.870], ["M9", 152.560, 131.870],
+  ["M9", 160.560, 119.870], ["M9", 160.560, 125.870], ["M9", 160.560, 131.870], ["M9", 200.560, 119.870], ["M9", 200.560, 125.870], ["M9", 200.560, 131.870],
+  ["M9", 208.560, 119.870], ["M9", 208.560, 125.870], ["M9", 208.560, 131.870]
 ]
 sources.VSS = [
-  ["M9", 28.560, 20.680], ["M9", 28.560, 26.680], ["M9", 28.560, 32.680], ["M9", 36.560, 20.680], ["M9", 36.560, 26.680], ["M9", 36.560, 32.680],
-  ["M9", 76.560, 20.680], ["M9", 76.560, 26.680], ["M9", 76.560, 32.680], ["M9", 84.560, 20.680], ["M9", 84.560, 26.680], ["M9", 84.560, 32.680],
-  ["M9", 132.560, 20.680], ["M9", 132.560, 26.680], ["M9", 132.560, 32.680], ["M9", 140.560, 20.680], ["M9", 140.560, 26.680], ["M9", 140.560, 32.680],
-  ["M9", 180.560, 20.680], ["M9", 180.560, 26.680], ["M9", 180.560, 32.680], ["M9", 188.560, 20.680], ["M9", 188.560, 26.680], ["M9", 188.560, 32.680],
-  ["M9", 228.560, 20.680], ["M9", 228.560, 26.680], ["M9", 228.560, 32.680], ["M9", 236.560, 20.680], ["M9", 236.560, 26.680], ["M9", 236.560, 32.680],
-  ["M9", 28.560, 70.680], ["M9", 28.560, 76.680], ["M9", 28.560, 82.680], ["M9", 36.560, 70.680], ["M9", 36.560, 76.680], ["M9", 36.560, 82.680],
-  ["M9", 76.560, 70.680], ["M9", 76.560, 76.680], ["M9", 76.560, 82.680], ["M9", 84.560, 70.680], ["M9", 84.560, 76.680], ["M9", 84.560, 82.680],
-  ["M9", 132.560, 70.680], ["M9", 132.560, 76.680], ["M9", 132.560, 82.680], ["M9", 140.560, 70.680], ["M9", 140.560, 76.680], ["M9", 140.560, 82.680],
-  ["M9", 180.560, 70.680], ["M9", 180.560, 76.680], ["M9", 180.560, 82.680], ["M9", 188.560, 70.680], ["M9", 188.560, 76.680], ["M9", 188.560, 82.680],
-  ["M9", 228.560, 70.680], ["M9", 228.560, 76.680], ["M9", 228.560, 82.680], ["M9", 236.560, 70.680], ["M9", 236.560, 76.680], ["M9", 236.560, 82.680],
-  ["M9", 28.560, 120.680], ["M9", 28.560, 126.680], ["M9", 28.560, 132.680], ["M9", 36.560, 120.680], ["M9", 36.560, 126.680], ["M9", 36.560, 132.680],
-  ["M9", 76.560, 120.680], ["M9", 76.560, 126.680], ["M9", 76.560, 132.680], ["M9", 84.560, 120.680], ["M9", 84.560, 126.680], ["M9", 84.560, 132.680],
-  ["M9", 132.560, 120.680], ["M9", 132.560, 126.680], ["M9", 132.560, 132.680], ["M9", 140.560, 120.680], ["M9", 140.560, 126.680], ["M9", 140.560, 132.680],
-  ["M9", 180.560, 120.680], ["M9", 180.560, 126.680], ["M9", 180.560, 132.680], ["M9", 188.560, 120.680], ["M9", 188.560, 126.680], ["M9", 188.560, 132.680],
-  ["M9", 228.560, 120.680], ["M9", 228.560, 126.680], ["M9", 228.560, 132.680], ["M9", 236.560, 120.680], ["M9", 236.560, 126.680], ["M9", 236.560, 132.680]
+  ["M9", 28.560, 19.870], ["M9", 28.560, 25.870], ["M9", 28.560, 31.870], ["M9", 36.560, 19.870], ["M9", 36.560, 25.870], ["M9", 36.560, 31.870],
+  ["M9", 76.560, 19.870], ["M9", 76.560, 25.870], ["M9", 76.560, 31.870], ["M9", 84.560, 19.870], ["M9", 84.560, 25.870], ["M9", 84.560, 31.870],
+  ["M9", 124.560, 19.870], ["M9", 124.560, 25.870], ["M9", 124.560, 31.870], ["M9", 132.560, 19.870], ["M9", 132.560, 25.870], ["M9", 132.560, 31.870],
+  ["M9", 180.560, 19.870], ["M9", 180.560, 25.870], ["M9", 180.560, 31.870], ["M9", 188.560, 19.870], ["M9", 188.560, 25.870], ["M9", 188.560, 31.870],
+  ["M9", 228.560, 19.870], ["M9", 228.560, 25.870], ["M9", 228.560, 31.870], ["M9", 236.560, 19.870], ["M9", 236.560, 25.870], ["M9", 236.560, 31.870],
+  ["M9", 28.560, 69.870], ["M9", 28.560, 75.870], ["M9", 28.560, 81.870], ["M9", 36.560, 69.870], ["M9", 36.560, 75.870], ["M9", 36.560, 81.870],
+  ["M9", 76.560, 69.870], ["M9", 76.560, 75.870], ["M9", 76.560, 81.870], ["M9", 84.560, 69.870], ["M9", 84.560, 75.870], ["M9", 84.560, 81.870],
+  ["M9", 124.560, 69.870], ["M9", 124.560, 75.870], ["M9", 124.560, 81.870], ["M9", 132.560, 69.870], ["M9", 132.560, 75.870], ["M9", 132.560, 81.870],
+  ["M9", 180.560, 69.870], ["M9", 180.560, 75.870], ["M9", 180.560, 81.870], ["M9", 188.560, 69.870], ["M9", 188.560, 75.870], ["M9", 188.560, 81.870],
+  ["M9", 228.560, 69.870], ["M9", 228.560, 75.870], ["M9", 228.560, 81.870], ["M9", 236.560, 69.870], ["M9", 236.560, 75.870], ["M9", 236.560, 81.870],
+  ["M9", 28.560, 119.870], ["M9", 28.560, 125.870], ["M9", 28.560, 131.870], ["M9", 36.560, 119.870], ["M9", 36.560, 125.870], ["M9", 36.560, 131.870],
+  ["M9", 76.560, 119.870], ["M9", 76.560, 125.870], ["M9", 76.560, 131.870], ["M9", 84.560, 119.870], ["M9", 84.560, 125.870], ["M9", 84.560, 131.870],
+  ["M9", 124.560, 119.870], ["M9", 124.560, 125.870], ["M9", 124.560, 131.870], ["M9", 132.560, 119.870], ["M9", 132.560, 125.870], ["M9", 132.560, 131.870],
+  ["M9", 180.560, 119.870], ["M9", 180.560, 125.870], ["M9", 180.560, 131.870], ["M9", 188.560, 119.870], ["M9", 188.560, 125.870], ["M9", 188.560, 131.870],
+  ["M9", 228.560, 119.870], ["M9", 228.560, 125.870], ["M9", 228.560, 131.870], ["M9", 236.560, 119.870], ["M9", 236.560, 125.870], ["M9", 236.560, 131.870]
 ]
 
 [[macro]]

@@ -1,0 +1,75 @@
+# Timing ECO on the routed database, run through ORFS's run target: repair against extracted parasitics, then
+# place and route only what changed. It writes the fill stage's database, from which the flow's final report and
+# GDS follow.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+source $::env(MSCH_FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# extracted parasitics, one rule set for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+report_tns
+report_wns
+report_worst_slack -min
+
+# placement before the edits
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+if {$::env(MSCH_ECO_SETUP_ITERATIONS) > 0} {
+  repair_timing -setup -setup_margin 0 -max_iterations $::env(MSCH_ECO_SETUP_ITERATIONS) -verbose
+}
+repair_timing -hold -hold_margin $::env(MSCH_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+detailed_placement
+check_placement -verbose
+
+# Every net on a new, moved or resized cell loses its wires, so that the router takes it again in full.
+set changed {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 910 "eco: [dict size $changed] nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# timing after the ECO
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_tns
+report_wns
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
