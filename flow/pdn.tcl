@@ -27,8 +27,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # macros: M5 straps across the M4 rails, several cuts at each crossing, stacked up to the M8 straps. Each stack
 # blocks M6, the only horizontal layer over a macro, so the straps stand 4.32 um apart: at 2.16 um the global route
 # of place-05's placement overflowed by 1,913 units after three rounds, at 4.32 um by 1,438 (runs/place-06).
+# The offset keeps two straps of each net over every macro in either orientation.
 define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -voltage_domains CORE \
   -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.864 -pitch 4.32 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.864 -pitch 4.32 -offset 1.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08}
