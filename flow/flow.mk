@@ -27,6 +27,19 @@ define stamps_record
 	@$(FLOW_STAMPS) record --stage $(1)
 endef
 
+# Run a script of ours through ORFS's run target (the second argument), unless its result (the third) is newer
+# than its input (the fourth). The run target itself always runs, and after a refresh a result that is still
+# there is current.
+define orfs_run
+	@if [ $(FLOW_RESULTS)/$(3) -nt $(FLOW_RESULTS)/$(4) ]; then \
+	  echo "flow: $(1) is up to date"; \
+	else \
+	  mkdir -p $(FLOW_WORK); \
+	  echo "flow: $(1), log $(FLOW_WORK)/$(1).log"; \
+	  TMPDIR=/tmp $(ORFS) $(2) > $(FLOW_WORK)/$(1).log 2>&1 || { tail -40 $(FLOW_WORK)/$(1).log; exit 1; }; \
+	fi
+endef
+
 # Run one ORFS target (the second argument, else the stage's name) with its log under the work folder; show the
 # log's end on failure.
 define orfs_stage
@@ -57,13 +70,13 @@ place: floorplan
 cts: place
 	$(call stamps_refresh)
 	$(call orfs_stage,cts)
-	$(call orfs_stage,cts-repair,run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair)
+	$(call orfs_run,cts-repair,run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair,4_cts.odb,4_1_cts_tree.odb)
 	$(call stamps_record,cts)
 
 # Global routing alone, where congestion and timing are judged before detailed routing starts
 global-route: cts
 	$(call stamps_refresh)
-	$(call orfs_stage,global-route,run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
+	$(call orfs_run,global-route,run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt,5_1_grt.odb,4_cts.odb)
 	$(call stamps_record,global-route)
 
 route: global-route
@@ -75,7 +88,7 @@ route: global-route
 # write the fill stage's result, from which the final report and GDS follow.
 eco: route
 	$(call stamps_refresh)
-	$(call orfs_stage,eco,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call orfs_run,eco,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,6_1_fill.odb,5_route.odb)
 	$(call stamps_record,eco)
 
 # final report and GDS
