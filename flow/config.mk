@@ -89,7 +89,7 @@ export MSCH_TNS_END_PERCENT = 100
 export MSCH_REPAIR_ITERATIONS = 2000
 
 # Global routing is a stage of our own (flow/global_route.tcl), which reads the constraints again from the
-# repository. Timing is repaired after the clock tree only.
+# repository, and timing is repaired again on the route (flow/grt_repair.tcl).
 
 # The first global route took 56 minutes, 30 of them in 30 rounds against overflow, and ended with 10 units in
 # four gcells of zero capacity just above the write-buffer macros' top edge; after 15 rounds 31 were left

@@ -73,10 +73,11 @@ cts: place
 	$(call orfs_run,cts-repair,run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair,4_cts.odb,4_1_cts_tree.odb)
 	$(call stamps_record,cts)
 
-# Global routing alone, where congestion and timing are judged before detailed routing starts
+# Global routing, then timing repair on the route, where congestion and timing are judged before detailed routing
 global-route: cts
 	$(call stamps_refresh)
-	$(call orfs_run,global-route,run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt,5_1_grt.odb,4_cts.odb)
+	$(call orfs_run,global-route,run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt,5_1_grt_route.odb,4_cts.odb)
+	$(call orfs_run,grt-repair,run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair,5_1_grt.odb,5_1_grt_route.odb)
 	$(call stamps_record,global-route)
 
 route: global-route

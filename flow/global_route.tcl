@@ -1,7 +1,7 @@
 # Global routing as a stage of our own, run through ORFS's run target. The flow's own stage routes again
 # incrementally after power recovery without the congestion flag, and so fails on any overflow that is left even
 # when the route itself allows it (runs/route-01). Whether the overflow is acceptable is judged from the report
-# before detailed routing starts.
+# before detailed routing starts. Timing is repaired on the route by flow/grt_repair.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 set ::clock_tree_built 1
@@ -19,6 +19,5 @@ report_worst_slack -min
 # supply pins of the cells that the tree and the repairs added
 global_connect
 
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_route.sdc

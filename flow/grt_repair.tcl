@@ -1,0 +1,44 @@
+# Timing repair on the global route, run through ORFS's run target. The placement estimate hides the long wires
+# that the router puts on M2 and M3: on cts-03's tree setup read 0.9 ps after repair, and -182 ps on its global
+# route (route-02), so the repair is done again with the router's parasitics before detailed routing.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt_route.odb 5_1_grt_route.sdc
+set ::clock_tree_built 1
+source $::env(MSCH_FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# slew and capacitance
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+
+# setup, bounded as after the tree, then hold at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns $::env(MSCH_TNS_END_PERCENT) \
+  -max_iterations $::env(MSCH_REPAIR_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MSCH_HOLD_BUFFER_PERCENT) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# supply pins of the new cells
+global_connect
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
