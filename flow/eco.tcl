@@ -17,6 +17,14 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# Nothing to mend: the routed database goes on as it is.
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $::env(MSCH_ECO_HOLD_MARGIN)} {
+  utl::info FLW 911 "eco: setup and hold met, nothing changed"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
 # placement before the edits
 set block [ord::get_db_block]
 set before [dict create]
@@ -24,6 +32,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 remove_fillers
 global_route -start_incremental
 if {$::env(MSCH_ECO_SETUP_ITERATIONS) > 0} {
@@ -55,7 +65,7 @@ foreach net [dict values $changed] {
   }
 }
 utl::info FLW 910 "eco: [dict size $changed] nets routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
