@@ -319,8 +319,11 @@ west edge.
 
 The macros keep their pins on a vertical edge, so they stand upright (R0, or MY for a mirrored twin) and are never
 turned: a 64x64 macro turned to put its pins north would be 28 um wide, and four would not fit in a 50 um quarter of
-the north edge. Each pin edge faces a channel of about 4 um (8 um between a mirrored pair) under a hard placement
-blockage, and signals cross the macros on M5 to M7.
+the north edge. Each pin edge faces a channel under a hard placement blockage, and signals cross the macros on M5 to
+M7. In the reorder row a mirrored pair shares a channel of about 7.7 um. Each write-buffer macro stands R0 with a
+channel of 10.8 um of its own, because a 128x64 macro has 212 pins: two of them facing one 8 um channel gave 424
+pins that the channel's vertical tracks could not carry out, and the global route overflowed there (runs place-05
+and place-06). Rows end 5.4 um from a macro, so no channel holds a row.
 
 Pin budget
 ----------
@@ -361,7 +364,9 @@ and takes the whole limit. The macros draw 100 mA (76 mA in the reorder row), an
 (five times the tool's default activity), about 155 mA per rail. The block is fed from a flip-chip array with each
 net's bumps 50 um apart. The budget is 0.5% for the M8/M9 mesh, 1% for the path into the macros, 0.5% for the M7
 feeders and the rails, and 1% in reserve for the workload's activity. The straps are 1.6 um wide on M8 and M9, 8 um
-apart per net, the M7 feeders 0.16 um, and the macro straps on M5 0.216 um every 2.16 um.
+apart per net, the M7 feeders 0.16 um, and the macro straps on M5 0.216 um, a pair every 4.32 um, so that every macro
+has two straps of each net. Each strap's via stack to M8 cuts M6, the only horizontal routing layer over a macro,
+which is why the straps are no denser.
 
 Timing budget
 =============
