@@ -81,8 +81,9 @@ runs are named by their plusargs (for example ``test=reset,reset=mclk``).
      - Turning the 64x64 macros to put their pins north makes each 28 um wide, so four overflow a 50 um quarter of
        the north edge.
      - blocks sign-off
-     - Macros stand upright (R0, or MY for a mirrored twin) at about 12.5 um pitch, pin edges facing 4 um channels
-       under hard blockages.
+     - Macros stand upright (R0, or MY for a mirrored twin), the reorder macros at about 12.5 um pitch, pin edges
+       facing channels under hard blockages; each write-buffer macro has a 10.8 um channel of its own, since the
+       shared 8 um channels overflowed at global route (place-06).
      - The CI floorplan check, ``signoff run --early`` on the placed database, global-route overflow.
    * - R11
      - mclk insertion reaches 366 to 436 ps against 350, and tclk entering at the west spreads about 300 ps.
