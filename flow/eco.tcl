@@ -8,11 +8,13 @@ source $::env(MSCH_FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
-# extracted parasitics, one rule set for every corner
+# Extracted parasitics, one rule set for every corner. Each corner reads the SPEF itself, since one read leaves
+# the fast corner on estimates.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_tns
 report_wns
 report_worst_slack -min
@@ -76,7 +78,8 @@ check_placement -verbose
 # timing after the ECO
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_tns
 report_wns
 report_worst_slack -min
