@@ -32,3 +32,8 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+
+# The flow's own stage also writes 4_cts.odb, so the repair leaves a mark of its own.
+set mark [open $::env(RESULTS_DIR)/4_2_cts_repair.done w]
+puts $mark "4_cts.odb repaired"
+close $mark

@@ -70,7 +70,7 @@ place: floorplan
 cts: place
 	$(call stamps_refresh)
 	$(call orfs_stage,cts)
-	$(call orfs_run,cts-repair,run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair,4_cts.odb,4_1_cts_tree.odb)
+	$(call orfs_run,cts-repair,run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair,4_2_cts_repair.done,4_1_cts_tree.odb)
 	$(call stamps_record,cts)
 
 # Global routing, then timing repair on the route, where congestion and timing are judged before detailed routing
