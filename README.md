@@ -23,16 +23,16 @@ uncertainties and placement parasitics.
 | idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (8 from port acceptance) | bench `test=idle_hit`, d8c8bdf |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI function step, d8c8bdf |
 | bench coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | CI function step, d8c8bdf |
-| setup, both modes | met at SS and FF | -303.6 ps after the tree, failing endpoints mostly queue registers (-400 ps before the RTL freeze, mostly port outputs) | cts-02, d9b5b0e (cts-01, b19bb99) |
-| hold, both modes | met at FF | -0.06 ps after repair | cts-02, d9b5b0e |
-| clock skew per domain | at most 80 ps | mclk 67, fclk 79, rclk 31, tclk 143 ps | `make targets` on cts-02, d9b5b0e |
-| clock insertion per domain | at most 350 ps | mclk 396, fclk 436, rclk 371, tclk 467 ps | `make targets` on cts-02, d9b5b0e |
-| hold buffers | within 10% of standard-cell area | 1.6% (3,178 buffers) | `make targets` on cts-02, d9b5b0e |
-| SLVT share | at most 32% of cells | 15.7% | `make targets` on cts-02, d9b5b0e |
-| utilization at floorplan | 52% | 52.3% | `make targets` on cts-02, d9b5b0e |
-| core outline | about 200 x 125 um, 1.6:1 | 236.5 x 148.0 um, 1.60:1 | `make targets` on cts-02, d9b5b0e |
-| cells | about 50,000 (estimate); the limits plan 100,000 | 94,234 synthesized, 106,410 logic cells after the tree and hold repair | cts-02, d9b5b0e |
-| global-route overflow | none | 10 units after 30 rounds, 16 after 15, in gcells along the write-buffer macros' edges | route-01, 41458b4 |
+| setup, both modes | met at SS and FF | +0.9 ps after the tree's repair (placement estimate); -17.7 ps on one endpoint after the repair on the global route | cts-03, route-02 (flow of 0f3b368) |
+| hold, both modes | met at FF | -0.19 ps after the tree's repair; -4.45 ps after the repair on the global route | cts-03, route-02 (flow of 0f3b368) |
+| clock skew per domain | at most 80 ps | mclk 67, fclk 89, rclk 38, tclk 143 ps | `make targets` on cts-03 (flow of 0f3b368) |
+| clock insertion per domain | at most 350 ps | mclk 406, fclk 436, rclk 377, tclk 468 ps | `make targets` on cts-03 (flow of 0f3b368) |
+| hold buffers | within 10% of standard-cell area | 2.67% (5,096 buffers) after the tree, and 1,049 more on the global route | `make targets` on cts-03, route-02 |
+| SLVT share | at most 32% of cells | 9.7% | `make targets` on cts-03 |
+| utilization at floorplan | 52% | 52.2% | `make targets` on cts-03 |
+| core outline | about 200 x 125 um, 1.6:1 | 235.4 x 147.4 um, 1.60:1 | `make targets` on cts-03 |
+| cells | about 50,000 (estimate); the limits plan 100,000 | 92,927 synthesized, 101,944 logic cells after the tree and its repair | signoff `size`, `make targets` on cts-03 |
+| global-route overflow | none | none after 10 rounds; usage 34% | route-02 (flow of 0f3b368) |
 | idle standard-cell power | at most 15% of full load | not measured on a clock tree yet | |
 | whole sign-off, both modes, SS TT FF | SIGNOFF PASS | no routed database yet; on cts-02's clock-tree database 13 checks pass (lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, placement, macros, goals), rtl is open, and timing, power, IR, routing, DRC and LVS have nothing to judge | `signoff run --record` on cts-02, 4993d7b |
 
@@ -93,14 +93,16 @@ Closed:
   reset simulation, each with a bad case that it is seen to fail on.
 
 Open:
-- timing: with the frozen RTL the port outputs meet, but the untimed placement leaves the queue registers up to
-  304 ps short after the tree (cts-02); the placement is to be timing-driven again, or repaired before the tree;
-- the clock trees: 371 to 467 ps of insertion against 350, and 143 ps of skew over the three trees in shift against
-  80 (cts-02); each tree is balanced alone, and the three need one latency target;
-- the size: about twice the estimated 50,000 cells, so the outline is 238.7 x 149.0 um against about 200 x 125;
-- routing, GDS and the whole sign-off run: route-01's global route ended with overflow along the write-buffer
-  macros' edges, and the flow's stage failed on it, so detailed routing was not started (runs/route-01); the
-  databases so far are from the RTL before freeze, and `make signoff` rebuilds from the frozen RTL;
+- timing: the timing-driven placement and the repairs after the tree and on the global route leave -17.7 ps of
+  setup on one endpoint and -4.45 ps of hold at global route (route-02); the routed figures are those of the
+  sign-off run below;
+- the clock trees: 377 to 468 ps of insertion against 350, fclk skew 89 ps, and 143 ps of skew over the three
+  trees in shift against 80 (cts-03); each tree is balanced alone, and the three need one latency target;
+- the size: about twice the estimated 50,000 cells, so the outline is 235.4 x 147.4 um against about 200 x 125;
+- route-02's database comes from the flow of 0f3b368, in which four mirrored reorder macros have one VSS strap
+  each (`make floorplan-check`, macro_grid); the flow has two of each since 39b5c4f, and the layout has not been
+  built again with it;
+- the ECO stage (`make eco`, flow/eco.tcl) has not yet run on a routed database;
 - every open item, with its figure, stands in `signoff/pending`;
 - mutants that survive: a macro write clock inverted, which changes no port output in a zero-delay simulation since
   the fclk side reads a slot only after its done mark has crossed, and the bank tracker's clock enable for column
