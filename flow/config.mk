@@ -96,6 +96,10 @@ export MSCH_REPAIR_ITERATIONS = 2000
 # (runs/route-01). The route stops after 15 rounds, and the detailed router takes what is left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# Setup repair on the global route, bounded: on route-02 a pass with 2,000 iterations ran at about 13 a minute, and
+# 300 took the worst slack from -134 to -18 ps in 31 minutes with hold repair and two incremental routes.
+export MSCH_GRT_REPAIR_ITERATIONS = 300
+
 # ECO on the routed database (flow/eco.tcl): setup repair bounded, hold repaired with a small margin at both corners
 export MSCH_ECO_SETUP_ITERATIONS = 300
 export MSCH_ECO_HOLD_MARGIN = 5

@@ -21,10 +21,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
-# setup, bounded as after the tree, then hold at both corners
+# setup, bounded, then hold at both corners
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns $::env(MSCH_TNS_END_PERCENT) \
-  -max_iterations $::env(MSCH_REPAIR_ITERATIONS) -verbose
+  -max_iterations $::env(MSCH_GRT_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MSCH_HOLD_BUFFER_PERCENT) -verbose
 global_route -start_incremental
 detailed_placement
