@@ -129,6 +129,36 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
      - 106,410
      - -
+   * - place-06
+     - 810bb89
+     - timing-driven placement, a pin channel for each write-buffer macro
+     - -27.3 / -7.1
+     - -766
+     - not judged
+     - 0 in a trial route
+     - -
+     - 94,924
+     - 13,135
+   * - cts-03
+     - 0f3b368
+     - clock tree of place-06, setup and hold repair
+     - +0.9 (worst of both)
+     - 0
+     - -0.19 ps, 5,096 buffers
+     - -
+     - -
+     - 101,944
+     - -
+   * - route-02
+     - 0f3b368
+     - global route of cts-03 and repair on it
+     - -17.7 (worst of both)
+     - -35
+     - -4.45 ps, 1,049 more buffers
+     - 0 after 10 rounds
+     - -
+     - -
+     - -
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.
