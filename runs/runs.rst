@@ -151,12 +151,12 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
    * - route-02
      - 0f3b368
-     - global route of cts-03 and repair on it
+     - global route of cts-03 and repair on it; detailed route stopped in its third pass
      - -17.7 (worst of both)
      - -35
      - -4.45 ps, 1,049 more buffers
      - 0 after 10 rounds
-     - -
+     - 8,642 in the third pass
      - -
      - -
 

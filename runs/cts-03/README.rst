@@ -1,6 +1,6 @@
-==========================================================================
+============================================================================
 cts-03: place-06's tree, setup met after repair, hold met with 5,096 buffers
-==========================================================================
+============================================================================
 
 place-06's placement through the clock tree and the repair stage (flow/cts_repair.tcl), in build/flow3 with 8
 threads, flow of commit 0f3b368. Timing is at SS (setup) and FF (hold) with placement parasitics and the flow's

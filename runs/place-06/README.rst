@@ -1,6 +1,6 @@
-==================================================================================
+=================================================================================
 place-06: a pin channel for each write-buffer macro, timing-driven placement back
-==================================================================================
+=================================================================================
 
 The frozen RTL through synthesis, floorplan and placement at commit 810bb89, in work folder build/flow3 with 8
 threads: synthesis keeps the RTL's flop arrays and state encodings (flow/synth_flops.tcl), each write-buffer macro

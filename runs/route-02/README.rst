@@ -1,6 +1,6 @@
-==========================================================================================
-route-02: cts-03 through global route, repair on the route, detailed route, fill and GDS
-==========================================================================================
+=======================================================================================
+route-02: global route without overflow, repair on the route, detailed route unfinished
+=======================================================================================
 
 cts-03's database (flow of commit 0f3b368, build/flow3) through the flow's own global route, a timing repair on
 that route (flow/grt_repair.tcl, added after this run had started and run by hand with 300 setup iterations) and
@@ -53,5 +53,13 @@ pass took 56.8 minutes and left 10,994; memory peaked at 36.9 GB::
     Short                0   5022    185   1477     10    418     19    118      0     36     10     16
     eolKeepOut           0  15510      0   1722      0   1600      0    186      0     12      0      0
 
-The next global route should leave more room on M2 and M3 (a larger layer adjustment there) so that the detailed
-router starts from fewer violations.
+The third pass was at 60% after 27 minutes with 8,642 violations when the session's work was landed, which ended
+the run before it wrote a database. So this run leaves no routed database, no GDS and no sign-off run.
+
+What follows from it:
+
+- The global route should leave more room on M2 and M3 (a larger layer adjustment there) so that the detailed
+  router starts from fewer violations; at this rate the router needs well over three hours on 12 threads.
+- The router's 37 GB leave no room for a second routing run beside it on this machine.
+- The flow at the commit that lands this record builds the same database with the macro grid fixed; its global
+  route, with the repair at 300 iterations, is the place to judge the layer adjustment before routing again.

@@ -34,7 +34,7 @@ uncertainties and placement parasitics.
 | cells | about 50,000 (estimate); the limits plan 100,000 | 92,927 synthesized, 101,944 logic cells after the tree and its repair | signoff `size`, `make targets` on cts-03 |
 | global-route overflow | none | none after 10 rounds; usage 34% | route-02 (flow of 0f3b368) |
 | idle standard-cell power | at most 15% of full load | not measured on a clock tree yet | |
-| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | no routed database yet; on cts-02's clock-tree database 13 checks pass (lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, equiv, placement, macros, goals), rtl is open, and timing, power, IR, routing, DRC and LVS have nothing to judge | `signoff run --record` on cts-02, 4993d7b |
+| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | no routed database yet (route-02's detailed route unfinished); on cts-03's database gatesim, size, equiv, rtl, structure and crossings pass, rtl now by proof; the last whole run, with --record, is cts-02's (13 checks pass) | `signoff run --only` on cts-03, 6cb5cdf; `signoff run --record` on cts-02, 4993d7b |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
 register files as given; their views are typical only, so figures on paths into and out of them rest on that view
@@ -103,6 +103,9 @@ Open:
 - route-02's database comes from the flow of 0f3b368, in which four mirrored reorder macros have one VSS strap
   each (`make floorplan-check`, macro_grid); the flow has two of each since 39b5c4f, and the layout has not been
   built again with it;
+- routing, GDS and the whole sign-off run: route-02's detailed route was stopped in its third pass with 8,642
+  violations when this work landed, so there is still no routed database, GDS or whole sign-off run on one; the
+  global route should leave more room on M2 and M3 first (runs/route-02);
 - the ECO stage (`make eco`, flow/eco.tcl) has not yet run on a routed database;
 - every open item, with its figure, stands in `signoff/pending`;
 - mutants that survive: a macro write clock inverted, which changes no port output in a zero-delay simulation since
