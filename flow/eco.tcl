@@ -10,14 +10,17 @@ set_propagated_clock [all_clocks]
 
 # Extracted parasitics, one rule set for every corner. Each corner reads the SPEF itself, since one read leaves
 # the fast corner on estimates.
+proc eco_timing {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
+  read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_$name.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_$name.spef
+  report_tns
+  report_wns
+  report_worst_slack -min
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before.spef
-report_tns
-report_wns
-report_worst_slack -min
+eco_timing before
 
 # Nothing to mend: the routed database goes on as it is.
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $::env(MSCH_ECO_HOLD_MARGIN)} {
@@ -76,13 +79,7 @@ global_connect
 check_placement -verbose
 
 # timing after the ECO
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_after.spef
-report_tns
-report_wns
-report_worst_slack -min
+eco_timing after
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
