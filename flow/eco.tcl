@@ -45,7 +45,20 @@ if {$::env(MSCH_ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -setup_margin 0 -max_iterations $::env(MSCH_ECO_SETUP_ITERATIONS) -verbose
 }
 repair_timing -hold -hold_margin $::env(MSCH_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+# Only new and resized cells move in legalisation: every other cell is locked around it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Every net on a new, moved or resized cell loses its wires, so that the router takes it again in full.
