@@ -7,6 +7,15 @@ load_design 4_cts.odb 4_cts.sdc
 set ::clock_tree_built 1
 source $::env(MSCH_FLOW_SDC)
 
+# Layer adjustments. With the platform's 0.25 on every layer the global route filled M2 to 48%, and detailed
+# routing began from 47,090 violations, 15,510 of them M2 end-of-line keep-outs (route-02). Trial global routes on
+# the clock-tree database of flow4 (ten rounds, no pin access): M2 demand fell from 357,931 to 176,374 units with
+# 0.65 on M2, 0.5 on M3 and 0.15 above, for 3% more wire. The router stores the settings in the database, so the
+# repair's incremental routes and the detailed router take them too.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.15
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
