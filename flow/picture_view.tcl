@@ -6,6 +6,10 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
+# the wiring too, for a routed database
+if {[info exists ::env(MSCH_PICTURE_WIRES)] && $::env(MSCH_PICTURE_WIRES)} {
+  gui::set_display_controls "Nets/*" visible true
+}
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
