@@ -17,8 +17,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # ORFS judges stages by date, and sees neither the hook scripts nor the SDC files as inputs. Before each stage,
-# scripts/flow_stamps.py keeps the results whose inputs' content is unchanged and removes the rest; after it, the
-# stage's input hash is recorded.
+# scripts/flow_stamps.py keeps the results whose inputs' content is unchanged and moves the rest aside (a folder
+# stale-TIME beside the results); after it, the stage's input hash is recorded.
 FLOW_STAMPS = $(PYTHON) scripts/flow_stamps.py --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps
 define stamps_refresh
 	@$(FLOW_STAMPS) refresh

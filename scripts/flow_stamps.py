@@ -4,7 +4,9 @@
 ORFS judges a stage by file dates, and a new checkout dates every source after the results it finds in build/.
 After each stage, `record` writes a hash of the stage's inputs (its own and those of every earlier stage). Before
 a run, `refresh` walks the stages in order: a stage whose recorded hash matches gets its results touched in order,
-so that ORFS takes them as current; the first stage that differs, and every later one, loses its results.
+so that ORFS takes them as current; the first stage that differs, and every later one, loses its results: they are
+moved into a folder beside the results (stale-TIME), never deleted, so that a result taken away by mistake can be
+put back and adopted.
 """
 import argparse
 import glob
@@ -32,7 +34,8 @@ STAGES = [
       "4_2_cts_repair.done"]),
     ("global-route", ["flow/global_route.tcl", "flow/grt_repair.tcl"],
      ["5_1_grt_route.odb", "5_1_grt_route.sdc", "5_1_grt.odb", "5_1_grt.sdc"]),
-    ("route", [], ["5_2_route.odb", "5_2_route.sdc", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"]),
+    # ORFS writes no 5_2_route.sdc: the fill step copies the global route's constraints to 5_route.sdc
+    ("route", [], ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"]),
     ("eco", ["flow/eco.tcl"], ["6_1_fill.odb", "6_1_fill.sdc"]),
     ("final", ["flow/final_rc.tcl"], ["6_final.odb", "6_final.sdc", "6_final.v", "6_final.spef", "6_final.gds"]),
 ]
@@ -75,6 +78,7 @@ def record(results, stamps, name):
 
 def refresh(results, stamps):
     stale = False
+    aside = os.path.join(os.path.dirname(os.path.abspath(results)), "stale-" + time.strftime("%Y%m%d-%H%M%S"))
     for index, (name, _, outputs) in enumerate(STAGES):
         stamp = os.path.join(stamps, name)
         recorded = open(stamp).read().strip() if os.path.exists(stamp) else None
@@ -85,17 +89,17 @@ def refresh(results, stamps):
                     os.utime(path)
                     time.sleep(0.01)
             continue
-        if not stale and recorded is None and not any(
-                os.path.exists(os.path.join(results, result)) for result in outputs):
+        present = [result for result in outputs if os.path.exists(os.path.join(results, result))]
+        if not stale and recorded is None and not present:
             stale = True
             continue
         if not stale:
-            print(f"flow_stamps: inputs of {name} changed, its results and those after it are removed")
+            reason = "has results but no record of its inputs" if recorded is None else "has changed inputs"
+            print(f"flow_stamps: {name} {reason}; its results and those after it are moved to {aside}")
         stale = True
-        for result in outputs:
-            path = os.path.join(results, result)
-            if os.path.exists(path):
-                os.remove(path)
+        for result in present:
+            os.makedirs(aside, exist_ok=True)
+            os.replace(os.path.join(results, result), os.path.join(aside, result))
         if os.path.exists(stamp):
             os.remove(stamp)
 
@@ -109,13 +113,65 @@ def adopt(results, stamps):
         print(f"flow_stamps: {name} adopted")
 
 
+def self_test():
+    """Records every stage on empty results in a scratch folder, then gives refresh a lost record and a changed
+    input (the bad cases): their results must be moved aside and kept, the earlier stages' left in place."""
+    import tempfile
+    with tempfile.TemporaryDirectory() as scratch:
+        results = os.path.join(scratch, "results")
+        stamps = os.path.join(scratch, "stamps")
+        os.makedirs(results)
+        for name, _, outputs in STAGES:
+            for result in outputs:
+                open(os.path.join(results, result), "w").close()
+            record(results, stamps, name)
+        failures = []
+        # a lost record: route's results are moved aside with everything after them
+        os.remove(os.path.join(stamps, "route"))
+        refresh(results, stamps)
+        asides = glob.glob(os.path.join(scratch, "stale-*"))
+        kept = sorted(os.listdir(asides[0])) if asides else []
+        later = sorted(result for _, _, outputs in STAGES[stage_index("route"):] for result in outputs)
+        if kept != later:
+            failures.append(f"a lost record of route moved {kept}, not {later}")
+        if not os.path.exists(os.path.join(results, "5_1_grt.odb")):
+            failures.append("a lost record of route took the global route's results too")
+        # a changed input: a wrong record for place sends place and every later stage aside
+        for path in asides:
+            for result in os.listdir(path):
+                os.replace(os.path.join(path, result), os.path.join(results, result))
+            os.rmdir(path)
+        for name, _, outputs in STAGES[stage_index("route"):]:
+            for result in outputs:
+                open(os.path.join(results, result), "a").close()
+            record(results, stamps, name)
+        with open(os.path.join(stamps, "place"), "w") as handle:
+            handle.write("0" * 64 + "\n")
+        refresh(results, stamps)
+        if os.path.exists(os.path.join(results, "3_place.odb")) or not os.path.exists(
+                os.path.join(results, "2_floorplan.odb")):
+            failures.append("a changed input of place did not send exactly place and later stages aside")
+        if not glob.glob(os.path.join(scratch, "stale-*", "3_place.odb")):
+            failures.append("place's results were not kept aside")
+    for failure in failures:
+        print(f"flow_stamps self-test: FAIL {failure}")
+    if failures:
+        sys.exit(1)
+    print("flow_stamps self-test: a lost record and a changed input both send the right results aside, and keep them")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["record", "refresh", "adopt"])
-    parser.add_argument("--results", required=True)
-    parser.add_argument("--stamps", required=True)
+    parser.add_argument("command", choices=["record", "refresh", "adopt", "self-test"])
+    parser.add_argument("--results")
+    parser.add_argument("--stamps")
     parser.add_argument("--stage")
     args = parser.parse_args()
+    if args.command == "self-test":
+        self_test()
+        return
+    if not args.results or not args.stamps:
+        parser.error("--results and --stamps are required")
     if args.command == "record":
         record(args.results, args.stamps, args.stage)
     elif args.command == "adopt":
