@@ -159,6 +159,17 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - 8,642 in the third pass
      - -
      - -
+   * - route-03
+     - 72b7461
+     - flow4's tree; global route with 0.65/0.5/0.15 layer adjustments, repair on it, detailed route to no
+       violations; the routed database was then deleted by the flow's stamps (fixed at f8a3b4f)
+     - -25.2 (worst of both, global route)
+     - -90
+     - -99.1 ps on 19 scan inputs, about 960 more buffers
+     - 0 after 15 rounds
+     - 0 after 7 passes (2 h 54 min)
+     - 103,870
+     - -
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.

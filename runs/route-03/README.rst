@@ -71,3 +71,49 @@ Idle power on the global route
 ``make idle-power`` on this route's database (its own netlist, placement parasitics, SS): standard cells draw
 3.66 mW idle against 28.21 mW at full load, 12.97% (limit 15%); leakage 2.13 mW idle and 1.60 mW at full load, the
 clock tree 1.05 and 12.32 mW. This is an estimate on a database before detailed routing, not a figure of record.
+
+Detailed routing
+----------------
+
+The flow's detailed route on 12 threads ended without violations after seven passes, in 2 h 54 min after 7.5
+minutes of pin access, with a 37.3 GB peak::
+
+    pass   violations   minutes
+    0          33,907      41.6
+    1           6,999      61.3
+    2           3,853      41.1
+    3              88      17.8
+    4               6       3.7
+    5               6       0.5
+    6               0       8.4
+
+The first pass left 33,907 violations where route-02's had left 47,090; M2 end-of-line keep-outs fell from 15,510
+to 10,938::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    650      0    276      0     59      0     14      0
+    EOL                  0   1554      0    172      0    363      0     46      0     11      0      0
+    Metal Spacing      104    660      0    546      0    610      0    176      0    940      0     15
+    Recheck             17   5316      0   3538      0   1113      0    400      0    109      0     29
+    Short                0   1898     57    703      4    713     27    122      3     61      3      7
+    eolKeepOut           0  10938      0    677      0   1657      0    297      0     22      0      0
+
+Wire 987,040 um (M2 122,069, M3 232,293, M4 274,357, M5 177,557, M6 128,284, M7 52,477), 1,200,719 vias. The
+antenna check after routing found no net or pin violation (the kit has no diode cell, so none could have been
+repaired). Fill cells: 118,726; design area 19,312 um2 at 56% utilization.
+
+The routed database was lost
+----------------------------
+
+The flow's bookkeeping then failed: scripts/flow_stamps.py listed 5_2_route.sdc among the route stage's results,
+a file that ORFS does not write, so recording the stage failed. The next step, the finish, began with a refresh
+of the stamps; it took the route stage for one without a record and deleted 5_2_route.odb, 5_3_fillcell.odb and
+5_route.odb. ORFS then started the detailed route again, and that run was stopped, since at 2 h 54 min it could not
+end before this work had to land. The global route and its repair (5_1_grt.odb) are still in build/flow4.
+
+Fixed at f8a3b4f: the route stage lists only what ORFS writes, refresh moves stale results aside into a folder
+stale-TIME instead of deleting them, and a self-test of both cases runs in CI.
+
+So this run leaves no routed database, no GDS and no sign-off run on a routed layout. The route itself is
+known to converge: the same database with 12 threads gives the same route, about three hours, and then the
+finish, the ECO stage and the whole sign-off run follow.

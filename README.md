@@ -23,18 +23,18 @@ uncertainties and placement parasitics.
 | idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (8 from port acceptance) | bench `test=idle_hit`, d8c8bdf |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI function step, d8c8bdf |
 | bench coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | CI function step, d8c8bdf |
-| setup, both modes | met at SS and FF | +0.9 ps after the tree's repair (placement estimate); -17.7 ps on one endpoint after the repair on the global route | cts-03, route-02 (flow of 0f3b368) |
-| hold, both modes | met at FF | -0.19 ps after the tree's repair; -4.45 ps after the repair on the global route | cts-03, route-02 (flow of 0f3b368) |
+| setup, both modes | met at SS and FF | +0.9 ps after the tree's repair (placement estimate, cts-03); -25.2 ps (TNS -90 ps) after the repair on the global route | cts-03 (flow of 0f3b368), route-03 (flow of 72b7461) |
+| hold, both modes | met at FF | -0.19 ps after the tree's repair (cts-03); -99.1 ps on 19 scan inputs behind one slow leaf of the backend's tree after the repair on the global route | cts-03, route-03 |
 | clock skew per domain | at most 80 ps | mclk 67, fclk 89, rclk 38, tclk 143 ps | `make targets` on cts-03 (flow of 0f3b368) |
 | clock insertion per domain | at most 350 ps | mclk 406, fclk 436, rclk 377, tclk 468 ps | `make targets` on cts-03 (flow of 0f3b368) |
-| hold buffers | within 10% of standard-cell area | 2.67% (5,096 buffers) after the tree, and 1,049 more on the global route | `make targets` on cts-03, route-02 |
-| SLVT share | at most 32% of cells | 9.7% | `make targets` on cts-03 |
+| hold buffers | within 10% of standard-cell area | 3.56% (6,877 buffers) after the repair on the global route | `make targets` on route-03's global route |
+| SLVT share | at most 32% of cells | 10.2% | `make targets` on route-03's global route |
 | utilization at floorplan | 52% | 52.2% | `make targets` on cts-03 |
 | core outline | about 200 x 125 um, 1.6:1 | 235.4 x 147.4 um, 1.60:1 | `make targets` on cts-03 |
 | cells | about 50,000 (estimate); the limits plan 100,000 | 92,927 synthesized, 101,944 logic cells after the tree and its repair | signoff `size`, `make targets` on cts-03 |
-| global-route overflow | none | none after 10 rounds; usage 34% | route-02 (flow of 0f3b368) |
-| idle standard-cell power | at most 15% of full load | not measured on a clock tree yet | |
-| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | no routed database yet (route-02's detailed route unfinished); on cts-03's database gatesim, size, equiv, rtl, structure and crossings pass, rtl now by proof; the last whole run, with --record, is cts-02's (13 checks pass) | `signoff run --only` on cts-03, 6cb5cdf; `signoff run --record` on cts-02, 4993d7b |
+| global-route overflow | none | none after 15 rounds; usage 38%, M2 57% of a resource cut by 0.65 | route-03 (flow of 72b7461) |
+| idle standard-cell power | at most 15% of full load | 12.97% (estimate: global route, placement parasitics) | `make idle-power` on route-03's global route |
+| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | no routed database yet: route-03's detailed route ended without violations (2 h 54 min), and its database was then deleted by the flow's stamps (fixed); the last whole run, with --record, is cts-02's (13 checks pass) | route-03; `signoff run --record` on cts-02, 4993d7b |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
 register files as given; their views are typical only, so figures on paths into and out of them rest on that view
@@ -94,18 +94,18 @@ Closed:
   reset simulation, each with a bad case that it is seen to fail on.
 
 Open:
-- timing: the timing-driven placement and the repairs after the tree and on the global route leave -17.7 ps of
-  setup on one endpoint and -4.45 ps of hold at global route (route-02); the routed figures are those of the
-  sign-off run below;
+- timing: the repairs after the tree and on the global route leave -25.2 ps of setup (TNS -90 ps) and -99.1 ps of
+  hold at global route (route-03). The hold misses are 19 scan inputs behind one leaf of the backend's gated mclk
+  tree, which the route made 145 ps slower at FF: its feeding net spans 128 um with ten leaf buffers. The ECO stage
+  now chains buffers on such pins; the tree itself wants shorter leaf nets there;
 - the clock trees: 377 to 468 ps of insertion against 350, fclk skew 89 ps, and 143 ps of skew over the three
   trees in shift against 80 (cts-03); each tree is balanced alone, and the three need one latency target;
 - the size: about twice the estimated 50,000 cells, so the outline is 235.4 x 147.4 um against about 200 x 125;
-- route-02's database comes from the flow of 0f3b368, in which four mirrored reorder macros have one VSS strap
-  each (`make floorplan-check`, macro_grid); the flow has two of each since 39b5c4f, and the layout has not been
-  built again with it;
-- routing, GDS and the whole sign-off run: route-02's detailed route was stopped in its third pass with 8,642
-  violations when this work landed, so there is still no routed database, GDS or whole sign-off run on one; the
-  global route should leave more room on M2 and M3 first (runs/route-02);
+- routing, GDS and the whole sign-off run: with layer adjustments of 0.65 on M2, 0.5 on M3 and 0.15 above, route-03's
+  detailed route ended without violations after seven passes (2 h 54 min on 12 threads, 37 GB). The flow's stamps
+  then deleted the routed database (a result name that ORFS does not write; fixed, with a self-test), so there is
+  still no routed database, GDS or whole sign-off run on one. At a fixed thread count `make route` gives the
+  same route again from the same global route;
 - the ECO stage (`make eco`, flow/eco.tcl) has not yet run on a routed database;
 - every open item, with its figure, stands in `signoff/pending`;
 - mutants that survive: a macro write clock inverted, which changes no port output in a zero-delay simulation since
