@@ -26,4 +26,4 @@ ci:
 # skew and insertion, hold buffers, SLVT share, utilization and outline, idle power, scan flush and the four-state
 # reset simulation. It takes hours and runs outside CI; its failures are the next work.
 signoff: final
-	NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
+	NUM_CORES=$(NUM_CORES) FLOW_WORK=$(FLOW_WORK) scripts/signoff_all.sh

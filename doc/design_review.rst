@@ -98,8 +98,9 @@ runs are named by their plusargs (for example ``test=reset,reset=mclk``).
      - costs idle-power target
      - Tracker rows and timers gated on activity, back end behind the mclk gates, full load measured with all four
        ports, Vt swap by slack.
-     - Idle-power script at SS on the ``test=workload`` phases (``make idle-power``). Not yet run on a database
-       with a clock tree. Open.
+     - Idle-power script at SS on the ``test=workload`` phases (``make idle-power``). On route-03's global route,
+       with placement parasitics, idle standard-cell power was 12.97% of full load (an estimate). Not yet run on a
+       routed database with extracted parasitics. Open.
    * - R13
      - The P2 budget of 1,076 ps ignored clock-to-output, setup and OCV, which leave about 910 ps for about 21 LVT
        levels.

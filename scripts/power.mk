@@ -4,12 +4,14 @@ PYTHON ?= python3
 NUM_CORES ?= 8
 ODB ?= build/flow/results/asap7/msch/base/6_final.odb
 SPEF ?= $(patsubst %.odb,%.spef,$(ODB))
-NETLIST ?= $(patsubst %.odb,%.v,$(ODB))
 RECORD ?= build/power/idle_power.csv
 POWER_WORK ?= build/power/$(basename $(notdir $(ODB)))
 
-# An empty NETLIST= takes the database's own netlist, written into the work folder.
-POWER_NETLIST = $(or $(NETLIST),$(POWER_WORK)/netlist.v)
+# The netlist beside the database (6_final.v for 6_final.odb) unless NETLIST is given on the command line or in
+# the environment; the scan and reset makefiles' own default for NETLIST does not count. An empty NETLIST= takes
+# the database's own netlist, written into the work folder.
+POWER_NETLIST_GIVEN = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(patsubst %.odb,%.v,$(ODB)))
+POWER_NETLIST = $(or $(POWER_NETLIST_GIVEN),$(POWER_WORK)/netlist.v)
 POWER_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 POWER_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 POWER_RUN = $(POWER_WORK)/sim/bench +test=workload +period_ns=$(POWER_PERIOD_NS)
@@ -41,7 +43,7 @@ $(POWER_WORK)/netlist.id: FORCE
 	@echo "$(POWER_NETLIST) $$(md5sum < $(POWER_NETLIST))" | cmp -s - $@ || \
 	  echo "$(POWER_NETLIST) $$(md5sum < $(POWER_NETLIST))" > $@
 
-$(POWER_WORK)/netlist.id: $(if $(NETLIST),,$(POWER_WORK)/netlist.v)
+$(POWER_WORK)/netlist.id: $(if $(POWER_NETLIST_GIVEN),,$(POWER_WORK)/netlist.v)
 
 # The kit's cell models, renamed for each Vt. Their internal nets are left out of the trace, so the SAIF holds
 # each cell's pins and nothing else.

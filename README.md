@@ -50,9 +50,9 @@ with a 10% derate and are estimates.
 | `make cts` | clock trees, then timing repair on the saved tree (`flow/cts_repair.tcl`) |
 | `make global-route` | global routing, then slew, setup and hold repair with the router's parasitics and an incremental route (`flow/grt_repair.tcl`) |
 | `make route`, `make eco`, `make final` | detailed routing with fill cells, a timing ECO on the routed database with extracted parasitics (`flow/eco.tcl`, passed through when timing is met), and the final report with the GDS |
-| `make signoff` | everything above from a clean checkout, then the whole `signoff run --record`, `make targets`, `make idle-power`, `make scan-flush` and `make reset-sim`; hours, outside CI |
+| `make signoff` | everything above from a clean checkout (or from the results in `FLOW_WORK`), then the whole `signoff run --record` and, beside it, `make targets`, `make idle-power`, `make scan-flush` and `make reset-sim` on the final database and netlist; hours, outside CI |
 | `make targets` | outline and utilization, hold-buffer area, SLVT share, clock skew and insertion per domain, on `ODB` and `SPEF`, into the run record `RECORD` |
-| `make idle-power` | gate-level workload run, then idle and full-load power at SS with leakage and clock power apart |
+| `make idle-power` | gate-level workload run on `ODB`'s netlist (the `.v` beside it, or `NETLIST`), then idle and full-load power at SS with leakage and clock power apart |
 | `make scan-flush` | a pattern through all sixteen chains of `NETLIST` in Icarus, and its self-test on a cut chain |
 | `make reset-sim` | four-state reset simulation in Icarus on the RTL and on `NETLIST`: no control output unknown after reset |
 | `make place-report`, `make floorplan-check` | utilization, Vt mix and worst slack at SS on the placed database; the floorplan and scan check |
