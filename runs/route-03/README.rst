@@ -65,6 +65,14 @@ Hold repair placed about 960 buffers and stopped (RSZ-0066) with 19 scan inputs 
 -99.1 ps the worst at FF. repair_timing left them, though their setup slack is over 1 ns. The ECO stage now chains
 buffers on such pins after its own hold repair (flow/eco.tcl, eb5b08e).
 
+The repaired netlist against the RTL
+------------------------------------
+
+``signoff run --only gatesim,size,equiv,rtl,structure,crossings -D flow=build/flow4 -D stage=5_1_grt`` (commit
+699a26f) on the database after the repair on the global route: all six pass (size 2 of 2 items, structure 7 of 7,
+crossings 9 of 9, equiv 6 of 6, gatesim 24 of 24, rtl 6 of 6; rtl compared with scan_en at 0, scan_out not
+compared), in 7 minutes at -j 8.
+
 Idle power on the global route
 ------------------------------
 
