@@ -125,3 +125,20 @@ stale-TIME instead of deleting them, and a self-test of both cases runs in CI.
 So this run leaves no routed database, no GDS and no sign-off run on a routed layout. The route itself is
 known to converge: the same database with 12 threads gives the same route, about three hours, and then the
 finish, the ECO stage and the whole sign-off run follow.
+
+Clock-tree trials at global route
+---------------------------------
+
+The slow backend leaf is a tree that the placement estimate hides. Three trees were built on flow4's placement
+with ORFS's cts step alone (no repair after it) and taken through the flow's global route, then compared with
+the router's parasitics at SS (``report_clock_skew -setup``, worst pair per clock)::
+
+    tree                                          mclk skew   fclk skew   WNS      hold WNS   overflow
+    flow's CTS_ARGS                                 398.6       328.1     -363.2   -146.0     1
+    + -distance_between_buffers 40                  377.3       301.4     -336.7   -135.4     0
+    + -sink_clustering_max_diameter 30              421.9       312.1     -346.2   -199.8     0
+
+flow4's own tree, after its repair, reads 426.2 and 328.6 ps there. Buffers every 40 um along the tree's wires
+take about 20 to 27 ps off the worst pair; smaller clusters do not help. Neither explains the 300 ps gap between
+these figures and the 67 to 89 ps that the placement estimate gave (cts-03), which is the next thing to measure on
+a routed database with extracted parasitics. The flow is unchanged by these trials.
