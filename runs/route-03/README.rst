@@ -1,11 +1,11 @@
-==================================================================================
-route-03: layer adjustments on M2 and M3, global route, detailed route and finish
-==================================================================================
+========================================================================
+route-03: layer adjustments on M2 and M3, global route and detailed route
+========================================================================
 
 build/flow4: synthesis, floorplan, placement, clock tree and its repair from the flow as it stands at this
 record's commit (they were built at dc0fbfb, and no input of theirs has changed since), then the flow's global route
-with new layer adjustments (72b7461), the repair on that route, detailed routing on 12 threads and the flow's
-finish. Timing in this record is the flow's own (SS for setup, FF for hold) unless a sign-off run is named.
+with new layer adjustments (72b7461), the repair on that route and detailed routing on 12 threads. Timing in this
+record is the flow's own (SS for setup, FF for hold) unless a sign-off run is named.
 
 Layer adjustments, judged at global route
 -----------------------------------------
@@ -49,7 +49,7 @@ The hold misses sit in the backend's mclk tree. The leaf buffer ``clkbuf_leaf_5_
 145 ps at FF (185 at SS) where its neighbours take 12 to 45, because the net that feeds it,
 ``clknet_2_1__leaf_u_backend.gated_clk``, spans 128 um with ten leaf buffers (96 fF at SS). The backend's
 registers stretch along the whole south edge (16 to 184 um). Scan inputs of registers behind that leaf, launched
-from the port queues' trees, missed hold by up to 128 ps at SS and 99 ps at FF.
+from the port queues' trees, missed hold by up to 128 ps at SS before the repair, and still by 99 ps at FF after it.
 
 Repair on the route
 -------------------
