@@ -121,8 +121,42 @@ foreach net [dict values $changed] {
 utl::info FLW 910 "eco: [dict size $changed] nets routed again"
 global_route -end_incremental -allow_congestion
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+# The router can stop on a pin that lost its access point (DRT-1231 and the like), on a net that the ECO did not touch, when a
+# neighbour moved. That net then loses its wires too and the router runs again, up to four more times; any other
+# error ends the stage.
+proc eco_detailed_route {block} {
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze_eco.log -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    # the pin as this router's versions name it: "Pin I/T does not have access point" or "No access point for I/T
+    # (MASTER)"
+    set pins [concat [regexp -all -inline {\] Pin (\S+) does not have (?:an? )?access point} $output] \
+      [regexp -all -inline {\] No access point for (\S+) \(} $output]]
+    if {![string match DRT-* $message] || $pins eq "" || $round == 5} {
+      error "eco: detailed_route stopped in round $round: $message"
+    }
+    foreach {- name} $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: DRT-1231 names $name, which has no net in the database"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 914 "eco: $name had no access point in round $round; net [$net getName] is routed again"
+    }
+  }
+}
+eco_detailed_route $block
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

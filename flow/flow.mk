@@ -86,10 +86,17 @@ route: global-route
 	$(call stamps_record,route)
 
 # Timing ECO on the routed database (flow/eco.tcl): repair against extracted parasitics, route the changes, and
-# write the fill stage's result, from which the final report and GDS follow.
+# write the fill stage's result, from which the final report and GDS follow. With MSCH_ECO=0 the routed database
+# goes on unchanged through ORFS's own fill step, so that the finish and sign-off need not wait for the ECO.
+MSCH_ECO ?= 1
+export MSCH_ECO
 eco: route
 	$(call stamps_refresh)
+ifeq ($(MSCH_ECO),0)
+	$(call orfs_stage,fill,do-6_1_fill do-6_1_fill.sdc)
+else
 	$(call orfs_run,eco,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,6_1_fill.odb,5_route.odb)
+endif
 	$(call stamps_record,eco)
 
 # final report and GDS

@@ -55,6 +55,9 @@ def stage_hash(index):
     for name in names:
         with open(name, "rb") as handle:
             digest.update(name.encode() + b"\0" + handle.read() + b"\0")
+    # the ECO stage runs flow/eco.tcl, or only ORFS's fill step with MSCH_ECO=0: the choice is one of its inputs
+    if index >= stage_index("eco"):
+        digest.update(b"MSCH_ECO=" + os.environ.get("MSCH_ECO", "1").encode() + b"\0")
     return digest.hexdigest()
 
 
@@ -153,11 +156,29 @@ def self_test():
             failures.append("a changed input of place did not send exactly place and later stages aside")
         if not glob.glob(os.path.join(scratch, "stale-*", "3_place.odb")):
             failures.append("place's results were not kept aside")
+        # the ECO turned off: the routed results stay, the ECO's and the final ones go aside
+        for name, _, outputs in STAGES:
+            for result in outputs:
+                open(os.path.join(results, result), "a").close()
+            record(results, stamps, name)
+        saved = os.environ.get("MSCH_ECO")
+        os.environ["MSCH_ECO"] = "0"
+        try:
+            refresh(results, stamps)
+        finally:
+            if saved is None:
+                del os.environ["MSCH_ECO"]
+            else:
+                os.environ["MSCH_ECO"] = saved
+        if os.path.exists(os.path.join(results, "6_1_fill.odb")) or not os.path.exists(
+                os.path.join(results, "5_route.odb")):
+            failures.append("turning the ECO off did not send exactly the ECO's and later results aside")
     for failure in failures:
         print(f"flow_stamps self-test: FAIL {failure}")
     if failures:
         sys.exit(1)
-    print("flow_stamps self-test: a lost record and a changed input both send the right results aside, and keep them")
+    print("flow_stamps self-test: a lost record, a changed input and a changed ECO choice each send the right results"
+          " aside, and keep them")
 
 
 def main():
