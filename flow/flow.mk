@@ -93,7 +93,7 @@ export MSCH_ECO
 eco: route
 	$(call stamps_refresh)
 ifeq ($(MSCH_ECO),0)
-	$(call orfs_stage,fill,do-6_1_fill do-6_1_fill.sdc)
+	$(call orfs_run,fill,do-6_1_fill do-6_1_fill.sdc,6_1_fill.odb,5_route.odb)
 else
 	$(call orfs_run,eco,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,6_1_fill.odb,5_route.odb)
 endif
