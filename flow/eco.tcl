@@ -124,13 +124,25 @@ global_route -end_incremental -allow_congestion
 # The router can stop on a pin that lost its access point (DRT-1231 and the like), on a net that the ECO did not touch, when a
 # neighbour moved. That net then loses its wires too and the router runs again, up to four more times; any other
 # error ends the stage.
+# the detailed router's options as ORFS's route stage gives them; the routing layers are the floorplan's, kept in
+# the database
+proc eco_route_args {} {
+  set args {}
+  append_env_var args dbProcessNode -db_process_node 1
+  append_env_var args OR_SEED -or_seed 1
+  append_env_var args OR_K -or_k 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  return $args
+}
 proc eco_detailed_route {block} {
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze_eco.log -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+        -output_maze $::env(RESULTS_DIR)/maze_eco.log {*}[eco_route_args] -verbose 1
     } message]
     set output [utl::teeStringEnd]
     if {!$failed} {
