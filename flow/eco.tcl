@@ -76,6 +76,9 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance against extracted parasitics: on route-04, 194 pins at SS were over the 320 ps limit once
+# routed, after repair_design at global route had left none.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 if {$::env(MSCH_ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -setup_margin 0 -max_iterations $::env(MSCH_ECO_SETUP_ITERATIONS) -verbose
 }
