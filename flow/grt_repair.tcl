@@ -15,8 +15,9 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# slew and capacitance
-repair_design -verbose
+# slew and capacitance, with margins: the global route's parasitics read low, and route-04 had 194 pins over the
+# slew limit at SS after detailed routing where this repair had left none
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
