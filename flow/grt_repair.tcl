@@ -22,11 +22,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
-# setup, bounded, then hold at both corners
+# setup, bounded, then hold at both corners. Hold is repaired to 10 ps over the flow's margin: repaired to 0 on
+# this route, route-04 missed hold at FF after detailed routing on 2,223 scan inputs in shift (TNS -16.08 ns, 7 ps
+# each on average) and on 225 endpoints in func, where the extracted parasitics differ from the global route's.
+set grt_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 10}]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns $::env(MSCH_TNS_END_PERCENT) \
   -max_iterations $::env(MSCH_GRT_REPAIR_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MSCH_HOLD_BUFFER_PERCENT) -verbose
+repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent $::env(MSCH_HOLD_BUFFER_PERCENT) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
