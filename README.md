@@ -23,17 +23,17 @@ uncertainties and placement parasitics.
 | idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (8 from port acceptance) | bench `test=idle_hit`, d8c8bdf |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI function step, d8c8bdf |
 | bench coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | CI function step, d8c8bdf |
-| setup, both modes | met at SS and FF | +0.9 ps after the tree's repair (placement estimate, cts-03); -25.2 ps (TNS -90 ps) after the repair on the global route | cts-03 (flow of 0f3b368), route-03 (flow of 72b7461) |
-| hold, both modes | met at FF | -0.19 ps after the tree's repair (cts-03); -99.1 ps on 19 scan inputs behind one slow leaf of the backend's tree after the repair on the global route | cts-03, route-03 |
-| clock skew per domain | at most 80 ps | mclk 67, fclk 89, rclk 38, tclk 143 ps | `make targets` on cts-03 (flow of 0f3b368) |
-| clock insertion per domain | at most 350 ps | mclk 406, fclk 436, rclk 377, tclk 468 ps | `make targets` on cts-03 (flow of 0f3b368) |
-| hold buffers | within 10% of standard-cell area | 3.56% (6,877 buffers) after the repair on the global route | `make targets` on route-03's global route |
-| SLVT share | at most 32% of cells | 10.2% | `make targets` on route-03's global route |
-| utilization at floorplan | 52% | 52.2% | `make targets` on cts-03 |
-| core outline | about 200 x 125 um, 1.6:1 | 235.4 x 147.4 um, 1.60:1 | `make targets` on cts-03 |
-| cells | about 50,000 (estimate); the limits plan 100,000 | 92,927 synthesized, 101,944 logic cells after the tree and its repair | signoff `size`, `make targets` on cts-03 |
-| global-route overflow | none | none after 15 rounds; usage 38%, M2 57% of a resource cut by 0.65 | route-03 (flow of 72b7461) |
-| idle standard-cell power | at most 15% of full load | 12.97% (estimate: global route, placement parasitics) | `make idle-power` on route-03's global route |
+| setup, both modes | met at SS and FF | routed and extracted: func -50.7 ps at SS over 212 endpoints (TNS -3.44 ns; P2 path, bank tracker to port-queue candidates), +76.2 ps at TT, +119.4 ps at FF; shift +4.16 ns at SS; -1.4 ps after the repair on the global route | sign-off run of route-05 (flow of e973169) |
+| hold, both modes | met at FF | routed and extracted: shift -26.3 ps at FF over 925 endpoints (922 behind functional input ports that the flow's constraints time only against their own clocks), -5.1 ps at TT, -2.4 ps at SS; func -3.1 ps at FF on 3 scan inputs, +4.1 at TT, +6.4 at SS | sign-off run of route-05 |
+| clock skew per domain | at most 80 ps | mclk 141.2, fclk 130.5, rclk 22.9, tclk 179.3 ps (extracted, SS) | `make targets` on route-05's final database |
+| clock insertion per domain | at most 350 ps | mclk 466.1, fclk 457.3, rclk 375.6, tclk 495.0 ps (extracted, SS) | `make targets` on route-05 |
+| hold buffers | within 10% of standard-cell area | 5.30% (10,420 buffers) | `make targets` on route-05 |
+| SLVT share | at most 32% of cells | 9.38% | `make targets` on route-05 |
+| utilization at floorplan | 52% | 52.2% at the start of placement, 56.4% routed | `make targets` on route-05 |
+| core outline | about 200 x 125 um, 1.6:1 | 235.4 x 147.4 um, 1.60:1 | `make targets` on route-05 |
+| cells | about 50,000 (estimate); the limits plan 100,000 | 107,419 logic cells routed | signoff `size`, `make targets` on route-05 |
+| global-route overflow | none | none; usage 37.6%, M2 56.2% of a resource cut by 0.65; the detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05 (flow of e973169) |
+| idle standard-cell power | at most 15% of full load | 12.80% (idle 3.69 mW, full 28.82 mW, extracted, SS), not judged: clock pins of u_regs.mclk_config see 346.7 ps, past the 320 ps of the power tables | `make idle-power` on route-05 |
 | whole sign-off, both modes, SS TT FF | SIGNOFF PASS | no routed database yet: route-03's detailed route ended without violations (2 h 54 min), and its database was then deleted by the flow's stamps (fixed); the last whole run, with --record, is cts-02's (13 checks pass) | route-03; `signoff run --record` on cts-02, 4993d7b |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
@@ -94,19 +94,18 @@ Closed:
   reset simulation, each with a bad case that it is seen to fail on.
 
 Open:
-- timing: the repairs after the tree and on the global route leave -25.2 ps of setup (TNS -90 ps) and -99.1 ps of
-  hold at global route (route-03). The hold misses are 19 scan inputs behind one leaf of the backend's gated mclk
-  tree, which the route made 145 ps slower at FF: its feeding net spans 128 um with ten leaf buffers. The ECO stage
-  now chains buffers on such pins; the tree itself wants shorter leaf nets there;
-- the clock trees: 377 to 468 ps of insertion against 350, fclk skew 89 ps, and 143 ps of skew over the three
-  trees in shift against 80 (cts-03); each tree is balanced alone, and the three need one latency target;
+- timing on the routed, extracted design (route-05, flow of e973169): setup -50.7 ps at SS in func over 212
+  endpoints on the P2 path, where the repair on the global route had left -1.4 ps; hold -26.3 ps at FF in shift over
+  925 endpoints, 922 of them behind functional input ports, whose tester delays the flow's constraints did not
+  carry (`constraints/msch_flow.sdc` now adds them; not yet run through the flow); 35 pins over the slew limit at SS;
+- the ECO stage (`make eco`, flow/eco.tcl) has not yet run to its end: on route-04 it repaired setup to about
+  -12.8 ps and hold to +5 ps, and its detailed route was stopped for lack of memory beside a sign-off run;
+- the clock trees: 375.6 to 495.0 ps of insertion against 350; skew mclk 141.2, fclk 130.5 and tclk 179.3 ps over
+  the three trees against 80 (route-05, extracted); each tree is balanced alone, and the three need one latency
+  target;
 - the size: about twice the estimated 50,000 cells, so the outline is 235.4 x 147.4 um against about 200 x 125;
-- routing, GDS and the whole sign-off run: with layer adjustments of 0.65 on M2, 0.5 on M3 and 0.15 above, route-03's
-  detailed route ended without violations after seven passes (2 h 54 min on 12 threads, 37 GB). The flow's stamps
-  then deleted the routed database (a result name that ORFS does not write; fixed, with a self-test), so there is
-  still no routed database, GDS or whole sign-off run on one. At a fixed thread count `make route` gives the
-  same route again from the same global route;
-- the ECO stage (`make eco`, flow/eco.tcl) has not yet run on a routed database;
+- layout: the deck's M7.W.3 (30 markers in the sampled windows): the macro grid's four-row via stacks, which cleared
+  route-04's M6.W.2, leave M7 pads 0.192 um wide and shorter than 641 nm;
 - every open item, with its figure, stands in `signoff/pending`;
 - mutants that survive: a macro write clock inverted, which changes no port output in a zero-delay simulation since
   the fclk side reads a slot only after its done mark has crossed, and the bank tracker's clock enable for column
