@@ -170,6 +170,27 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - 0 after 7 passes (2 h 54 min)
      - 103,870
      - -
+   * - route-04
+     - 72b7461 (ECO 843ed99)
+     - route-03's global route routed again (the same route at 12 threads), fill, finish and GDS; a sign-off run cut
+       off by a machine restart before its verdict; the ECO's detailed route stopped for lack of memory
+     - -63.1 (func SS, extracted)
+     - -2,622
+     - -102.0 ps at FF in func; 2,223 shift endpoints at FF
+     - 0 after 15 rounds
+     - 0 after 7 passes; deck: M6.W.2, 29 markers
+     - 103,870
+     - -
+   * - route-05
+     - e973169
+     - the whole flow from a clean work folder to GDS, and the whole sign-off run with --record
+     - -50.7 (func SS, extracted)
+     - -3,436
+     - -26.3 ps at FF in shift, 925 endpoints behind input ports; 10,420 hold buffers
+     - 0
+     - 0 after 8 passes; deck: M7.W.3, 30 markers
+     - 107,419
+     - -
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.
