@@ -366,8 +366,9 @@ net's bumps 50 um apart. The budget is 0.5% for the M8/M9 mesh, 1% for the path 
 feeders and the rails, and 1% in reserve for the workload's activity. The straps are 1.6 um wide on M8 and M9, 8 um
 apart per net, the M7 feeders 0.16 um, and the macro straps on M5 0.216 um, a pair every 4.32 um, so that every macro
 has two straps of each net. Each strap's via stack to M8 cuts M6, the only horizontal routing layer over a macro,
-which is why the straps are no denser. A stack has at most four rows of cuts: across the whole 1.6 um M8 strap its
-M6 pad would be 1.574 um tall, and M6 is at most 640 nm wide by the deck (run route-04).
+which is why the straps are no denser. A stack is one column of at most six cuts: across the whole 1.6 um M8 strap
+its M6 pad would be 1.574 um tall, and M6 is at most 640 nm wide by the deck (run route-04), while two columns leave
+M7 pads 0.192 um wide, which the deck forbids in a pad shorter than 641 nm (run route-05).
 
 Timing budget
 =============

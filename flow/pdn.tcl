@@ -32,7 +32,10 @@ define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_128x64
   -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.864 -pitch 4.32 -offset 1.3
 add_pdn_connect -grid macros -layers {M4 M5}
-# At most four rows of cuts in each stack: M6 runs horizontally, and a stack across the whole 1.6 um M8 strap
-# left M6 pads 1.574 um tall against the deck's 640 nm maximum width (route-04's M6.W.2 markers). Built on the
-# floorplan database, the full stacks gave 686 M6 pads over 640 nm, four rows none (tallest 0.294 um).
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4
+# Each stack is one column of at most six cuts. M6 runs horizontally, and a stack across the whole 1.6 um M8 strap
+# left M6 pads 1.574 um tall against the deck's 640 nm maximum width (route-04's M6.W.2); four rows of two cuts left
+# M7 pads 0.192 um wide and under 641 nm tall, which M7.W.3 forbids (route-05). One column gives 0.032 um M7 pads
+# and six rows 0.454 um M6 pads. On the floorplan database, streamed and run through the deck's M5 to M9 sections,
+# this grid broke no width rule; its only markers were of via-width rules that the kit's own cells break too
+# (runs/route-05). Six cuts where route-05 had eight: its worst drop, 13.9 mV on VDD at a macro, may grow.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6 -max_columns 1

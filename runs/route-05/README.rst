@@ -136,3 +136,22 @@ The project's own target scripts (``scripts/signoff_all.sh``; ``targets.csv`` in
 - scan flush on the final netlist: 16 of 16 chains pass, 15,393 scan cells, 2 lockup latches, 1,139 tclk cycles; its
   self-test on a cut chain failed one chain of 16, as it should.
 - four-state reset simulation on the RTL and the final netlist: passed.
+
+The power grid's via stacks, tried on the floorplan database
+-------------------------------------------------------------
+
+To find a macro grid that breaks neither M6.W.2 nor M7.W.3, the flow's grid script and variants of its macro
+connection were built on this run's floorplan database (before placement), written as DEF, streamed with ORFS's
+def2stream and the kit's cell GDS, and run through the kit deck's M5 to M9 sections (layer setup and rules as the
+deck has them; a trial in the work folder, not a project script). Markers per rule over the whole die::
+
+    macro stack to M8                         M6.W.2   M7.W.3   V4.M5.AUX.2   V5.M6 / V6.M7 / V7.M8 AUX.2
+    full stacks (route-04)                       343        0        0            61 / 22 / 106
+    four rows of two cuts (route-05)               0      686        0            13 /  6 /  58
+    four rows, M5 straps 0.312 um                  0        0        5            17 / 10 /  62
+    six rows of one cut (flow from here)           0        0        0             7 /  2 /  52
+
+The deck finds the via-width rules (AUX.2) in the kit's own cells too, and the sign-off check does not judge them.
+The last line is now the flow's grid (flow/pdn.tcl): six cuts per level where route-05 had eight, so the macros'
+path to M8 is about 1.2 ohm higher per stack (V5 11.8, V6 and V7 8.2 ohm a cut); route-05's worst static drop was
+13.9 mV on VDD at a reorder-row macro and 16.2 mV on VSS among the cells, against 18.9 mV.
