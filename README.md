@@ -105,7 +105,8 @@ Open:
   target;
 - the size: about twice the estimated 50,000 cells, so the outline is 235.4 x 147.4 um against about 200 x 125;
 - layout: the deck's M7.W.3 (30 markers in the sampled windows): the macro grid's four-row via stacks, which cleared
-  route-04's M6.W.2, leave M7 pads 0.192 um wide and shorter than 641 nm;
+  route-04's M6.W.2, leave M7 pads 0.192 um wide and shorter than 641 nm. The grid now has stacks of one column
+  of six cuts, which broke neither rule in a trial on the floorplan database (runs/route-05); not yet routed;
 - every open item, with its figure, stands in `signoff/pending`;
 - mutants that survive: a macro write clock inverted, which changes no port output in a zero-delay simulation since
   the fclk side reads a slot only after its done mark has crossed, and the bank tracker's clock enable for column
