@@ -74,7 +74,10 @@ Sign-off on the routed layout
 -----------------------------
 
 ``make signoff FLOW_WORK=build/flow MSCH_ECO=0 NUM_CORES=14``: ``signoff run signoff/msch.toml -D flow=build/flow
--j 14 --record --out build/signoff/msch`` with the project's own steps beside it. The run had not ended when this record was first written; its checks so far:
+-j 14 --record --out build/signoff/msch`` with the project's own steps beside it. The run took 1 h 47 min and ended SIGNOFF FAIL: 15 checks passed; parasitics, lvs,
+corners, power, ir, routing, sdc, constrained and exceptions met every item and failed only on their rows in
+signoff/pending, written before there was a routed database (now removed); drc, slack, clocks and electrical were
+open. runs/signoff.csv holds its 21 figures. Per check:
 Per check:
 
 - passed: lock, placement (4 of 4), size, design (14 of 14), structure (7 of 7), grid (7 of 7), bench (17 of 17),
@@ -102,7 +105,12 @@ Per check:
   0.294 um tall; the deck flags an M7 shape shorter than 641 nm whose horizontal edge is an even multiple of 32 nm
   (192 = 6 x 32). The full stacks' M7 pads were 1.59 um tall and escaped the rule. The deck also reported 53,596
   markers in 18 rules that the kit's own cells break too, which the check does not judge.
-- clocks, sdc, constrained and exceptions were still running (their SS audits over 50 minutes).
+- clocks (10 of 16 items): the mclk port registers spread 82.0 ps at SS against 55.6 ps (48 of 599, the worst
+  ``u_backend.be_wr_data[184]`` at 420.7 ps against a mean of 338.7 ps), 80.7 ps at TT and 80.5 ps at FF; fclk's
+  62.55 ps at FF against 62.5 ps (2 of 5,229); clock slew 336.3 ps at TT against 60 ps on 20 pins, the worst
+  ``u_regs.mclk_config[26]/CLK``, the same slow branch that sets mclk's insertion delay below.
+- sdc (22 of 23), constrained (19 of 20) and exceptions (3 of 4) met every item; their audits at SS took about 75
+  minutes each (func) on one thread.
 
 The worst setup and hold path of each mode and corner, from the run's reports, are in ``worst-paths.txt``
 (``scripts/worst_paths.py``)::
@@ -120,7 +128,8 @@ The worst setup and hold path of each mode and corner, from the run's reports, a
     shift TT setup    4397.9 ps  reg_addr[9] -> u_regs.registers_mclk[143]$_SDFFE_PN0P_  (5 paths in the report)
     shift TT hold       -5.1 ps  dsp_cmd_qos[1] -> gen_port[1].u_port.request[67]$_DFFE_PP_  (5 paths in the report)
 
-The project's own target scripts (``scripts/signoff_all.sh``; ``targets.csv`` in this folder):
+The project's own target scripts (``scripts/signoff_all.sh``; ``targets.csv`` in this folder, whose commit column
+reads e973169-dirty: the checkout then differed from e973169 only in this folder and doc/plan.rst):
 
 - outline 235.44 x 147.42 um (miss against about 200 x 125), aspect 1.597, utilization 52.19% at the start of
   placement and 56.4% routed; 107,419 logic cells.

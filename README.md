@@ -34,7 +34,7 @@ uncertainties and placement parasitics.
 | cells | about 50,000 (estimate); the limits plan 100,000 | 107,419 logic cells routed | signoff `size`, `make targets` on route-05 |
 | global-route overflow | none | none; usage 37.6%, M2 56.2% of a resource cut by 0.65; the detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05 (flow of e973169) |
 | idle standard-cell power | at most 15% of full load | 12.80% (idle 3.69 mW, full 28.82 mW, extracted, SS), not judged: clock pins of u_regs.mclk_config see 346.7 ps, past the 320 ps of the power tables | `make idle-power` on route-05 |
-| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | no routed database yet: route-03's detailed route ended without violations (2 h 54 min), and its database was then deleted by the flow's stamps (fixed); the last whole run, with --record, is cts-02's (13 checks pass) | route-03; `signoff run --record` on cts-02, 4993d7b |
+| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass; parasitics, lvs, corners, power, ir, routing, sdc, constrained and exceptions met every item and failed only on stale pending rows (removed); open: slack, electrical, clocks, drc (M7.W.3) | `signoff run --record` on route-05 (flow of e973169) |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
 register files as given; their views are typical only, so figures on paths into and out of them rest on that view
