@@ -112,11 +112,86 @@ utl::info FLW 914 "clock_balance: [llength $padding] delay buffers of the tree b
 # would stand for every register.
 set_case_analysis 0 [get_ports test_mode]
 
-# Two passes, the second for what the first left, at about 15 ps a buffer
-if {![info exists passes]} {
-  set passes 2
+# Padding, planned before any buffer goes in. A branch point's need is its shortfall against the target at about
+# 15 ps a buffer. Delay that every branch point below an ungated trunk buffer needs goes once at that buffer's input
+# instead of once for each branch: route-06's ungated fclk leaves each took a chain of 13 to 15 buffers of their own.
+# What is left goes behind each clock gate, where it toggles only while the gate is open (route-06's tree had its
+# padding ahead of the gates on the ungated trunk, and idle power came to 22.29% of full load against 15%), and at
+# the input of each ungated buffer that drives registers.
+proc balance_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [pin_name $iterm]
+    if {[info exists ::balance_need($pin)]} {
+      lappend loads [list point $iterm]
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend loads [list branch $iterm]
+      }
+    }
+  }
+  return $loads
 }
-set inserted 0
+
+proc balance_subtree_need {net} {
+  set least 1000000
+  foreach load [balance_loads $net] {
+    lassign $load kind iterm
+    if {$kind eq "point"} {
+      set least [expr {min($least, $::balance_need([pin_name $iterm]))}]
+    } else {
+      set least [expr {min($least, [balance_subtree_need [[[$iterm getInst] findITerm Y] getNet]])}]
+    }
+  }
+  return $least
+}
+
+# plan entries: pin (an iterm), count, and where: "input" (ahead of the pin) or "behind" (after a clock gate's output)
+proc balance_plan {net done} {
+  set plan {}
+  foreach load [balance_loads $net] {
+    lassign $load kind iterm
+    if {$kind eq "point"} {
+      set count [expr {$::balance_need([pin_name $iterm]) - $done}]
+      if {$count > 0} {
+        set place [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "behind" : "input"}]
+        lappend plan [list $iterm $count $place]
+      }
+    } else {
+      set below [[[$iterm getInst] findITerm Y] getNet]
+      set least [balance_subtree_need $below]
+      if {$least >= 1000000} continue
+      set shared [expr {max(0, $least - $done)}]
+      if {$shared > 0} {
+        lappend plan [list $iterm $shared shared]
+      }
+      lappend plan {*}[balance_plan $below [expr {$done + $shared}]]
+    }
+  }
+  return $plan
+}
+
+# one buffer ahead of an input pin
+proc balance_insert {iterm master} {
+  lassign [[$iterm getInst] getLocation] x y
+  set index [incr ::balance_inserted]
+  insert_buffer -buffer_cell $master -net [[$iterm getNet] getName] -load_pins [list [pin_name $iterm]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbalance_$index -net_name clkbalance_net_$index
+  # the new buffer drives the pin now (insert_buffer adds a number to the name that it is given)
+  return [[[$iterm getNet] getFirstOutput] getInst]
+}
+
+# Chains are of BUFx4f, which loads the tree less than BUFx12f; the buffer behind a gate that drives the gate's
+# own loads is a BUFx12f.
+set chain_master BUFx4f_ASAP7_75t_SL
+
+if {![info exists passes]} {
+  set passes 3
+}
+set ::balance_inserted 0
 for {set pass 1} {$pass <= $passes} {incr pass} {
   estimate_parasitics -placement
   set points [balance_points]
@@ -129,20 +204,61 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
   }
   set target [tcl::mathfunc::max {*}$middles]
-  set added 0
+  array unset ::balance_need
   foreach point $points current $middles {
-    set count [expr {int(floor(($target - $current) / 15.0 + 0.25))}]
-    lassign [[$point getInst] getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set net [$point getNet]
-      insert_buffer -buffer_cell $delay_master -net [$net getName] -load_pins [list [pin_name $point]] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clkbalance_[incr inserted] -net_name clkbalance_net_$inserted
-      incr added
+    set ::balance_need([pin_name $point]) [expr {int(floor(($target - $current) / 15.0 + 0.25))}]
+  }
+  set plan {}
+  foreach domain {mclk fclk rclk} {
+    lappend plan {*}[balance_plan [[[$block findInst u_${domain}_mux.u_mux] findITerm Y] getNet] 0]
+  }
+  set added 0
+  set shared 0
+  foreach entry $plan {
+    lassign $entry iterm count place
+    if {$place eq "behind"} {
+      # The gate's loads go behind a BUFx12f beside it, and the chain between the gate and that buffer. A later
+      # pass lengthens the chain ahead of the buffer that an earlier pass put there.
+      set gate [$iterm getInst]
+      set gclk [[$gate findITerm GCLK] getNet]
+      set loads {}
+      foreach load [$gclk getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      set chain $count
+      if {[llength $loads] == 1 && [string match clkbalance_* [[[lindex $loads 0] getInst] getName]]} {
+        set end [lindex $loads 0]
+      } else {
+        lassign [$gate getLocation] x y
+        set index [incr ::balance_inserted]
+        insert_buffer -buffer_cell $delay_master -net [$gclk getName] -load_pins [lmap load $loads {pin_name $load}] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clkbalance_$index -net_name clkbalance_net_$index
+        set end [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+        if {![string match clkbalance_* [$end getName]]} {
+          error "clock_balance: no balance buffer behind [$gate getName]"
+        }
+        set end [$end findITerm A]
+        incr chain -1
+      }
+      for {set index 0} {$index < $chain} {incr index} {
+        balance_insert $end $chain_master
+      }
+      incr added $count
+    } else {
+      for {set index 0} {$index < $count} {incr index} {
+        balance_insert $iterm $chain_master
+      }
+      incr added $count
+      if {$place eq "shared"} {
+        incr shared $count
+      }
     }
   }
-  utl::info FLW 913 [format "clock_balance: pass %d, %d branches, target %.1f ps, %d buffers" $pass \
-    [llength $points] $target $added]
+  utl::info FLW 913 [format "clock_balance: pass %d, %d branches, target %.1f ps, %d buffers (%d shared)" $pass \
+    [llength $points] $target $added $shared]
   detailed_placement
 }
 estimate_parasitics -placement

@@ -10,6 +10,8 @@ set block [ord::get_db_block]
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set cluster_sinks 16
 set cluster_span [ord::microns_to_dbu 40]
+set gate_far [ord::microns_to_dbu 60]
+set moved 0
 
 proc clock_sink {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -31,12 +33,14 @@ foreach gate [$block getInsts] {
       lappend sinks $iterm
     }
   }
-  if {[llength $sinks] >= 200 || [llength $sinks] < 2} continue
+  if {[llength $sinks] < 2} continue
 
-  # A gate of a hundred or more of these registers moves from the centre cluster to their middle, and the trunk
-  # brings the clock to it: u_regs's snapshot gate drove 84 um of wire to registers at the west edge, and its
-  # branch came out 100 ps later than the rest of rclk on route-05's placement. A gate of a few registers stays,
-  # since moving fclk_config's gate west made the whole fclk trunk 50 ps longer in the same trial.
+  # A gate far from its registers moves from the centre cluster to their middle, and the trunk brings the clock to
+  # it. u_regs's snapshot gate drove 84 um of wire to registers at the west edge, and its branch came out 100 ps
+  # later than the rest of rclk on route-05's placement. On route-06's placement the reorder buffers' write-clock
+  # gates, with over 300 registers each, still drove 134 to 140 um to their first buffer and set the latest branch;
+  # moving every gate whose registers' middle lies more than 60 um away took the common latency target from 474.4 to
+  # 443.0 ps (runs/cts-04, trial f1). A gate of a hundred registers or more moves from 40 um.
   set sum_x 0
   set sum_y 0
   foreach iterm $sinks {
@@ -48,10 +52,14 @@ foreach gate [$block getInsts] {
   set middle_y [expr {$sum_y / [llength $sinks]}]
   set gate_x [[$gate getBBox] xMin]
   set gate_y [[$gate getBBox] yMin]
-  if {[llength $sinks] >= 100 && abs($middle_x - $gate_x) + abs($middle_y - $gate_y) > $cluster_span} {
+  set distance [expr {abs($middle_x - $gate_x) + abs($middle_y - $gate_y)}]
+  if {$distance > $gate_far || ([llength $sinks] >= 100 && $distance > $cluster_span)} {
     $gate setPlacementStatus PLACED
     $gate setLocation $middle_x $middle_y
+    incr moved
   }
+  # the tree builder clusters nets of 200 sinks and more itself
+  if {[llength $sinks] >= 200} continue
 
   # Each group starts at the sink farthest from the centre of those left and takes its nearest neighbours.
   set left $sinks
@@ -114,5 +122,6 @@ foreach gate [$block getInsts] {
   }
   utl::info FLW 912 "clock_clusters: [$gated getName]: [llength $sinks] sinks in [llength $groups] clusters"
 }
+utl::info FLW 918 "clock_clusters: $moved clock gates moved to their registers"
 global_connect
 detailed_placement

@@ -6,5 +6,6 @@ set_wire_rc -clock -layer M5
 # took 20 to 27 ps off the worst skew pair of mclk and fclk, with no overflow. ORFS reads CTS_ARGS after this script.
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -distance_between_buffers 40"
 
-# leaf clusters for the gated nets that the tree builder leaves unclustered
+# leaf clusters for the gated nets that the tree builder leaves unclustered, with the far clock gates moved to
+# their registers
 source $::env(MSCH_ROOT)/flow/clock_clusters.tcl

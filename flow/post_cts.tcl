@@ -1,5 +1,9 @@
-# One latency target for all branches, measured on the placement's constraints with propagated clocks, then the
-# trunk's routing rule
+# Root buffers at the clock ports and mux outputs, which go in after the tree builder: ahead of it, a buffer at a
+# mux output made the builder leave that mux's ungated registers on the root net without a tree (fclk_int's 242,
+# rclk_int's 226). Then far loads moved to the nearest driver of their level; then one latency target for all
+# branches, measured on the placement's constraints with propagated clocks; then the trunk's routing rule
+source $::env(MSCH_ROOT)/flow/clock_roots.tcl
+source $::env(MSCH_ROOT)/flow/clock_reparent.tcl
 set_propagated_clock [all_clocks]
 source $::env(MSCH_ROOT)/flow/clock_balance.tcl
 source $::env(MSCH_ROOT)/flow/clock_ndr.tcl
