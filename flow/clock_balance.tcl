@@ -2,20 +2,25 @@
 #
 # The tree builder pads each gated subtree by its own estimate of that subtree's delay, which on route-05's
 # placement read up to 60 ps short at SS against the timer: gen_port[0].u_queue got four delay buffers ahead of its
-# gate and still ended as the latest mclk sink. That padding is taken out again, and each branch is
-# brought here to one target with the timer itself: a clock gate, or a buffer that drives registers straight from the
-# ungated trunk, gets a chain of buffers at its input until the middle of its registers' arrivals (late, SS) meets the
-# latest middle of all branches in the three trees. tclk, which drives all three trees in shift, then sees one target.
+# gate and still ended as the latest mclk sink. That padding is taken out again, and every point of the trees that
+# drives registers or register files itself (a leaf buffer, a register file's inverter, a gate without buffers
+# below it) is brought here to one target with the timer itself: the middle of its registers' arrivals (late, SS)
+# meets the latest middle over all points of the three trees, by chains of buffers planned below. tclk, which
+# drives all three trees in shift, then gets the same treatment at the three muxes' tclk inputs.
 
 set delay_master BUFx12f_ASAP7_75t_SL
 set block [ord::get_db_block]
 
+# A register's clock pin, or a register file's clock pin. The register files count with the registers: on flow7's
+# first tree, where they did not, the reorder buffers' read clocks came 60 ps ahead of every register, and set the
+# fclk and tclk skew (93.8 and 97.5 ps against 80).
 proc register_clock {iterm} {
   set master [[$iterm getInst] getMaster]
-  expr {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]}
+  expr {[$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]])}
 }
 
-# register clock pins below a net, through buffers, inverters and clock gates
+# register and register-file clock pins below a net, through every cell that drives a clock net and through the
+# tree's buffers and inverters (the nets behind the register files' own inverters are not marked as clock nets)
 proc registers_below {net} {
   set found {}
   set nets [list $net]
@@ -28,8 +33,10 @@ proc registers_below {net} {
         lappend found $iterm
         continue
       }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      set inst [$iterm getInst]
+      set cell [tree_cell $inst]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ($cell || [[$output getNet] getSigType] eq "CLOCK")} {
           lappend nets [$output getNet]
         }
       }
@@ -42,7 +49,41 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Balance points: each clock gate, and each buffer on an ungated net that drives registers itself.
+# A buffer or inverter of the tree, with a connected output. Each register file's clock pins hang behind an
+# inverter of their own (the register files write and read on the falling edge), so an inverter that drives them is
+# a branch point as a buffer is. The builder's dummy loads, inverters without an output net, are not.
+proc tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match INV* $master] && ![string match CKINV* $master]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  expr {$output ne "NULL" && [$output getNet] ne "NULL"}
+}
+
+# The output of a clock gate or of a buffer or inverter of the tree
+proc node_output {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm GCLK]
+  }
+  if {[tree_cell $inst]} {
+    return [$inst findITerm Y]
+  }
+  return ""
+}
+
+proc drives_registers {net} {
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [register_clock $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Balance points: each clock gate, buffer or inverter that drives registers or register files itself, below the
+# gates too. On flow7's tree, whose points stopped at the gates, the port slices' gated subtrees still spread 50 to
+# 60 ps inside, and the register files' read clocks, behind inverters of their own, came 60 to 90 ps early.
 proc balance_points {} {
   set points {}
   foreach domain {mclk fclk rclk} {
@@ -52,22 +93,9 @@ proc balance_points {} {
       set nets [lrange $nets 0 end-1]
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-          lappend points $iterm
-          continue
-        }
-        if {![string match BUF* $master]} continue
-        set output [$inst findITerm Y]
-        if {[$output getNet] eq "NULL"} continue
-        set drives_registers 0
-        foreach load [[$output getNet] getITerms] {
-          if {[$load isInputSignal] && [register_clock $load]} {
-            set drives_registers 1
-          }
-        }
-        if {$drives_registers} {
+        set output [node_output [$iterm getInst]]
+        if {$output eq "" || [$output getNet] eq "NULL"} continue
+        if {[drives_registers [$output getNet]]} {
           lappend points $iterm
         } else {
           lappend nets [$output getNet]
@@ -78,6 +106,24 @@ proc balance_points {} {
   return $points
 }
 
+# Late arrival of the clock's rising edge at a clock pin, in ps. The register files' clocks are inverted ahead of
+# their pins, so there the rising edge arrives as a fall; the earlier of the two is the rising edge's (the trees'
+# latencies are well under half of every period).
+proc clock_arrival {iterm} {
+  set pin [get_pins [pin_name $iterm]]
+  set arrivals {}
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  tcl::mathfunc::min {*}$arrivals
+}
+
 # middle of the registers' late arrivals below a balance point, in ps
 proc middle {point} {
   set inst [$point getInst]
@@ -85,8 +131,8 @@ proc middle {point} {
   set low 1e9
   set high -1e9
   foreach iterm [registers_below [$output getNet]] {
-    set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
+    set arrival [clock_arrival $iterm]
+    if {$arrival eq ""} continue
     set low [expr {min($low, $arrival)}]
     set high [expr {max($high, $arrival)}]
   }
@@ -112,24 +158,24 @@ utl::info FLW 914 "clock_balance: [llength $padding] delay buffers of the tree b
 # would stand for every register.
 set_case_analysis 0 [get_ports test_mode]
 
-# Padding, planned before any buffer goes in. A branch point's need is its shortfall against the target at about
-# 15 ps a buffer. Delay that every branch point below an ungated trunk buffer needs goes once at that buffer's input
-# instead of once for each branch: route-06's ungated fclk leaves each took a chain of 13 to 15 buffers of their own.
-# What is left goes behind each clock gate, where it toggles only while the gate is open (route-06's tree had its
-# padding ahead of the gates on the ungated trunk, and idle power came to 22.29% of full load against 15%), and at
-# the input of each ungated buffer that drives registers.
+# Padding, planned before any buffer goes in. A point's need is its shortfall against the target at about 15 ps a
+# buffer. Delay that every point below a trunk buffer needs goes once at that buffer's input instead of once for
+# each point (route-06's ungated fclk leaves each took a chain of 13 to 15 buffers of their own), and what every
+# point below a clock gate needs goes behind the gate, where it toggles only while the gate is open (route-06's tree
+# had its padding ahead of the gates on the ungated trunk, and idle power came to 22.29% of full load against 15%).
+# What is left goes at each point's input.
 proc balance_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [pin_name $iterm]
+    set inst [$iterm getInst]
     if {[info exists ::balance_need($pin)]} {
       lappend loads [list point $iterm]
-    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend loads [list branch $iterm]
-      }
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend loads [list gate $iterm]
+    } elseif {[tree_cell $inst]} {
+      lappend loads [list branch $iterm]
     }
   }
   return $loads
@@ -142,30 +188,32 @@ proc balance_subtree_need {net} {
     if {$kind eq "point"} {
       set least [expr {min($least, $::balance_need([pin_name $iterm]))}]
     } else {
-      set least [expr {min($least, [balance_subtree_need [[[$iterm getInst] findITerm Y] getNet]])}]
+      set least [expr {min($least, [balance_subtree_need [[node_output [$iterm getInst]] getNet]])}]
     }
   }
   return $least
 }
 
-# plan entries: pin (an iterm), count, and where: "input" (ahead of the pin) or "behind" (after a clock gate's output)
+# Plan entries: pin (an iterm), count, and where: "input" (ahead of the pin) or "behind" (after a clock gate's
+# output). Delay that every point below a gate needs goes behind the gate, and what every point below a trunk
+# buffer needs goes once at its input.
 proc balance_plan {net done} {
   set plan {}
   foreach load [balance_loads $net] {
     lassign $load kind iterm
+    set gate [string match ICG* [[[$iterm getInst] getMaster] getName]]
     if {$kind eq "point"} {
       set count [expr {$::balance_need([pin_name $iterm]) - $done}]
       if {$count > 0} {
-        set place [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "behind" : "input"}]
-        lappend plan [list $iterm $count $place]
+        lappend plan [list $iterm $count [expr {$gate ? "behind" : "input"}]]
       }
     } else {
-      set below [[[$iterm getInst] findITerm Y] getNet]
+      set below [[node_output [$iterm getInst]] getNet]
       set least [balance_subtree_need $below]
       if {$least >= 1000000} continue
       set shared [expr {max(0, $least - $done)}]
       if {$shared > 0} {
-        lappend plan [list $iterm $shared shared]
+        lappend plan [list $iterm $shared [expr {$gate ? "behind" : "shared"}]]
       }
       lappend plan {*}[balance_plan $below [expr {$done + $shared}]]
     }
@@ -261,5 +309,42 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     [llength $points] $target $added $shared]
   detailed_placement
 }
+
+# tclk in shift. Each mux passes tclk on its A1 input, and tclk's own small tree reaches the three muxes at
+# different times, which the functional target above does not see: on flow7's first tree the tclk spread over the
+# three trees was 97.5 ps with each functional clock within 50 ps (mclk). The middle of each tree's registers under
+# tclk is brought to the latest of the three by a chain at that mux's A1 input, which only shift mode passes.
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set tclk_middles {}
+foreach domain {mclk fclk rclk} {
+  set mux [$block findInst u_${domain}_mux.u_mux]
+  set low 1e9
+  set high -1e9
+  foreach iterm [registers_below [[$mux findITerm Y] getNet]] {
+    set arrival [clock_arrival $iterm]
+    if {$arrival eq ""} continue
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  if {$low > $high} {
+    error "clock_balance: no register clocked by tclk through u_${domain}_mux"
+  }
+  dict set tclk_middles $domain [expr {($low + $high) / 2}]
+  utl::info FLW 916 [format "clock_balance: tclk through u_%s_mux %7.1f %7.1f %7.1f" $domain $low \
+    [dict get $tclk_middles $domain] $high]
+}
+set tclk_target [tcl::mathfunc::max {*}[dict values $tclk_middles]]
+set added 0
+dict for {domain middle} $tclk_middles {
+  set count [expr {int(floor(($tclk_target - $middle) / 15.0 + 0.25))}]
+  set pin [[$block findInst u_${domain}_mux.u_mux] findITerm A1]
+  for {set index 0} {$index < $count} {incr index} {
+    balance_insert $pin $chain_master
+  }
+  incr added $count
+}
+utl::info FLW 913 [format "clock_balance: tclk target %.1f ps, %d buffers at the muxes' tclk inputs" $tclk_target $added]
+detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
