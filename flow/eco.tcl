@@ -20,39 +20,8 @@ proc eco_timing {name} {
   report_worst_slack -min
 }
 
-# Hold endpoints that repair_timing leaves (RSZ-0066): on flow4's global route it left 19 scan inputs in the
-# backend's mclk tree short by up to 99 ps, behind one leaf buffer that the route made 145 ps slower. Each gets a
-# chain of buffers on its own pin, one for every 10 ps of the miss (a BUFx2 at RVT gives 13 to 20 ps at FF), where
-# the pin's setup slack is at least three times that; a pin without that room is reported and left.
-proc eco_hold_chains {margin} {
-  set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1 \
-    -sort_by_slack]
-  # names first: a later property query frees the path ends
-  set misses [dict create]
-  foreach path_end $ends {
-    set name [get_full_name [get_property $path_end endpoint]]
-    if {![dict exists $misses $name]} {
-      dict set misses $name [get_property $path_end slack]
-    }
-  }
-  set added 0
-  dict for {name slack} $misses {
-    set pin [get_pins $name]
-    set need [expr {$margin - $slack}]
-    set setup [get_property $pin slack_max]
-    if {$setup < 3 * $need} {
-      utl::warn FLW 913 "eco: $name hold slack $slack ps left, setup slack $setup ps is too small for a chain"
-      continue
-    }
-    set count [expr {int(ceil($need / 10.0))}]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_hold_$added \
-        -net_name eco_hold_net_$added
-      incr added
-    }
-  }
-  utl::info FLW 912 "eco: $added buffers in chains on [dict size $misses] hold endpoints"
-}
+# chains of hold buffers on the endpoints that repair_timing leaves
+source $::env(MSCH_ROOT)/flow/hold_chains.tcl
 
 define_process_corner -ext_model_index 0 X
 eco_timing before
@@ -83,7 +52,7 @@ if {$::env(MSCH_ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -setup_margin 0 -max_iterations $::env(MSCH_ECO_SETUP_ITERATIONS) -verbose
 }
 repair_timing -hold -hold_margin $::env(MSCH_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
-eco_hold_chains $::env(MSCH_ECO_HOLD_MARGIN)
+hold_chains $::env(MSCH_ECO_HOLD_MARGIN) eco_hold
 # Only new and resized cells move in legalisation: every other cell is locked around it.
 set locked {}
 foreach inst [$block getInsts] {

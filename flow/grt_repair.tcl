@@ -32,7 +32,13 @@ set grt_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 10}]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 7 -repair_tns $::env(MSCH_TNS_END_PERCENT) \
   -max_iterations $::env(MSCH_GRT_REPAIR_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent $::env(MSCH_HOLD_BUFFER_PERCENT) -verbose
+# The hold repair is bounded: on flow7's global route it brought TNS from -15.1 ns to -0.17 ns in 3,500
+# iterations and then held WNS at -14.5 ps on scan inputs for 1,800 more while it placed 1,300 buffers; what it
+# leaves gets chains of its own.
+repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent $::env(MSCH_HOLD_BUFFER_PERCENT) \
+  -max_iterations 3500 -verbose
+source $::env(MSCH_ROOT)/flow/hold_chains.tcl
+hold_chains $grt_hold_margin grt_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt

@@ -33,7 +33,7 @@ STAGES = [
              "flow/clock_reparent.tcl", "flow/clock_balance.tcl", "flow/clock_ndr.tcl", "flow/cts_repair.tcl"],
      ["4_1_cts_tree.odb", "4_1_cts_tree.sdc", "4_1_cts.odb", "4_cts.odb", "4_cts.sdc",
       "4_2_cts_repair.done"]),
-    ("global-route", ["flow/layer_rc.tcl", "flow/global_route.tcl", "flow/grt_repair.tcl"],
+    ("global-route", ["flow/layer_rc.tcl", "flow/global_route.tcl", "flow/grt_repair.tcl", "flow/hold_chains.tcl"],
      ["5_1_grt_route.odb", "5_1_grt_route.sdc", "5_1_grt.odb", "5_1_grt.sdc"]),
     # ORFS writes no 5_2_route.sdc: the fill step copies the global route's constraints to 5_route.sdc
     ("route", [], ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"]),

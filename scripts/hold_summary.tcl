@@ -2,10 +2,11 @@
 
 source [file join [file dirname [info script]] targets read_design.tcl]
 
-# Hold buffers: hold<N> from repair_timing -hold, eco_hold_<N> from the ECO's chains, and any delay cell (HB*),
+# Hold buffers: hold<N> from repair_timing -hold, grt_hold_<N> and eco_hold_<N> from the chains of the repair on the
+# global route and of the ECO, and any delay cell (HB*),
 # which only a hold fix places.
 proc hold_buffer {inst} {
-  expr {[regexp {^hold[0-9]+$|^eco_hold_[0-9]+$} [$inst getName]] || [regexp {^HB[0-9]+xp67_} [[$inst getMaster] getName]]}
+  expr {[regexp {^hold[0-9]+$|^grt_hold_[0-9]+$|^eco_hold_[0-9]+$} [$inst getName]] || [regexp {^HB[0-9]+xp67_} [[$inst getMaster] getName]]}
 }
 
 set cell_area 0.0

@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] read_design.tcl]
 
 # The resizer names every buffer that repair_timing -hold inserts hold<N>, whatever cell it chooses, and the ECO
-# stage names its own hold chains eco_hold_<N> (flow/eco.tcl). Delay cells (HB1xp67 to HB4xp67) count as well,
+# stage and the repair on the global route name their own hold chains eco_hold_<N> and grt_hold_<N>
+# (flow/hold_chains.tcl). Delay cells (HB1xp67 to HB4xp67) count as well,
 # under any name: the flow keeps them out of synthesis and repair, so only a hold fix places them.
 set cell_area 0.0
 set hold_area 0.0
@@ -15,7 +16,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [physical_only $master]} continue
   set area [area_um2 $master]
   set cell_area [expr {$cell_area + $area}]
-  set by_name [regexp {^(hold|eco_hold_)[0-9]+$} [$inst getName]]
+  set by_name [regexp {^(hold|grt_hold_|eco_hold_)[0-9]+$} [$inst getName]]
   set delay [regexp {^HB[0-9]+xp67_} [$master getName]]
   if {$by_name} {
     incr hold_buffers
