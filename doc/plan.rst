@@ -241,12 +241,19 @@ the west edge.
 
 The ``rclk`` tree gets the same latency target as the others, so that the ``tclk`` tree of the shift mode, which is the
 three trees behind their muxes, stays within the 80 ps skew limit. The flow sets that target with the timer after the
-tree is built: every clock gate, and every trunk buffer that drives registers itself, gets a chain of buffers ahead of
-it until the middle of its registers' arrivals meets the latest middle of all branches in the three trees
-(``flow/clock_balance.tcl``). The gates of the register copies (``u_regs``' snapshot and ``mclk`` copy), whose
-registers sit at the west edge by the register port, stand at their registers and not in the centre cluster, and the
-flow clusters the registers of every gate with fewer than 200 of them itself (``flow/clock_clusters.tcl``), since the
-tree builder leaves those nets unclustered.
+tree is built (``flow/clock_balance.tcl``): every point of the trees that drives registers or register files itself
+(a leaf buffer, a register file's clock inverter, a gate without buffers below it) is brought to the latest middle of
+all points' register arrivals, and ``tclk``'s arrival through the three muxes to one target at the muxes' ``tclk``
+inputs. The padding is planned before it goes in: what every point below a trunk buffer needs goes once at that
+buffer, and what every point below a clock gate needs goes behind the gate, where it toggles only while the gate is
+open, so that idle power stays within its 15%. A BUFx12f stands beside each clock port and at each mux output, put in
+after the tree builder (``flow/clock_roots.tcl``), and each load more than 60 um from its driver moves to the nearest
+driver of its level (``flow/clock_reparent.tcl``), since the builder's H-tree hands loads to branches by count. Every
+gate whose registers' middle lies more than 60 um away, such as the register copies' gates at the west edge and the
+reorder buffers' write-clock gates, stands at its registers and not in the centre cluster, and the flow clusters the
+registers of every gate with fewer than 200 of them itself (``flow/clock_clusters.tcl``), since the tree builder
+leaves those nets unclustered. The padding behind a gate makes its clock pin earlier by as much, which the gate's
+enable path pays for; the timing repair after the tree meets those enables (run cts-05).
 
 Clock gates (``msch_clock_gate`` on ICGx4) sit near each root: one per port slice in ``fclk``, and one per queue,
 write-buffer side, reorder side and the back end in ``mclk``, with ``scan_en`` on the test enable. The bank tracker's

@@ -213,6 +213,27 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
      - -
      - -
+   * - cts-05
+     - 888d1a7 (flow7), d371f9f (flow9)
+     - trees on route-06's placement: gates at their registers, root buffers, far loads moved, padding behind the
+       gates (flow7); every leaf and register-file inverter balanced, tclk at the muxes (flow9)
+     - after the tree -278.0 (flow7), -308.7 (flow9); met after repair (placement estimate)
+     - -22,649 (flow7), -25,072 (flow9) before repair
+     - -0.06 ps, 7,604 buffers (flow7); -0.26 ps, 6,051 buffers (flow9)
+     - -
+     - -
+     - 104,570 (flow7), 104,178 (flow9)
+     - -
+   * - route-07
+     - 888d1a7
+     - flow7's global route and its repair; not routed (fclk and tclk skew over 80 ps on the tree)
+     - +8.35 (global route, corrected estimate, after repair)
+     - 0
+     - repair stalled at -14.5 ps on scan inputs (TNS -0.17 ns) and was stopped
+     - 0, 37.78% usage
+     - -
+     - -
+     - -
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.
