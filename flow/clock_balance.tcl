@@ -106,22 +106,42 @@ proc balance_points {} {
   return $points
 }
 
-# Late arrival of the clock's rising edge at a clock pin, in ps. The register files' clocks are inverted ahead of
-# their pins, so there the rising edge arrives as a fall; the earlier of the two is the rising edge's (the trees'
-# latencies are well under half of every period).
-proc clock_arrival {iterm} {
-  set pin [get_pins [pin_name $iterm]]
-  set arrivals {}
-  foreach edge {rise fall} {
-    set arrival [get_property $pin arrival_max_$edge]
-    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-      lappend arrivals $arrival
+# The clock edge that a pin acts on, from its timing arcs (the same rule as scripts/targets/clock_tree.tcl)
+proc active_edge {pin} {
+  set found [dict create]
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge to_pin] ne $pin && [sta::is_clock [$edge to_pin]]} {
+      $edges finish
+      return ""
+    }
+    dict set found [$edge role] [[lindex [$edge timing_arcs] 0] from_edge_name]
+  }
+  $edges finish
+  foreach role {"Reg Clk to Q" "Latch En to Q" setup} {
+    if {[dict exists $found $role]} {
+      return [dict get $found $role]
     }
   }
-  if {![llength $arrivals]} {
+  return ""
+}
+
+# Late latency of a clock pin's active edge from the clock edge that launches it, in ps, as the targets count it: a
+# register file's pin acts on the rising edge that the clock's falling edge makes through its inverter.
+proc clock_arrival {iterm} {
+  set pin [get_pins [pin_name $iterm]]
+  set edge [active_edge $pin]
+  set clocks [get_property $pin clocks]
+  if {$edge eq "" || [llength $clocks] != 1} {
     return ""
   }
-  tcl::mathfunc::min {*}$arrivals
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  set source_edge [expr {[[$path start_path] edge] eq "^" ? "rise" : "fall"}]
+  expr {1e12 * ([$path arrival] - [[lindex $clocks 0] time $source_edge])}
 }
 
 # middle of the registers' late arrivals below a balance point, in ps
