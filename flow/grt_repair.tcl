@@ -33,10 +33,11 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 7 -repair_tns $::env(MSCH_TNS_END_PERCENT) \
   -max_iterations $::env(MSCH_GRT_REPAIR_ITERATIONS) -verbose
 # The hold repair is bounded: on flow7's global route it brought TNS from -15.1 ns to -0.17 ns in 3,500
-# iterations and then held WNS at -14.5 ps on scan inputs for 1,800 more while it placed 1,300 buffers; what it
-# leaves gets chains of its own.
+# iterations and then held WNS at -14.5 ps on scan inputs for 1,800 more while it placed 1,300 buffers; on flow9's
+# it reached -19.8 ps and TNS -95 ps by 1,630 iterations and placed 1,100 buffers in the next 1,500 with no gain.
+# What it leaves gets chains of its own.
 repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent $::env(MSCH_HOLD_BUFFER_PERCENT) \
-  -max_iterations 3500 -verbose
+  -max_iterations 2000 -verbose
 source $::env(MSCH_ROOT)/flow/hold_chains.tcl
 hold_chains $grt_hold_margin grt_hold
 global_route -start_incremental
