@@ -214,15 +214,16 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
      - -
    * - cts-05
-     - 888d1a7 (flow7), d371f9f (flow9)
+     - 888d1a7 (flow7), d371f9f (flow9), 47f3f9b (flow10)
      - trees on route-06's placement: gates at their registers, root buffers, far loads moved, padding behind the
-       gates (flow7); every leaf and register-file inverter balanced, tclk at the muxes (flow9)
-     - after the tree -278.0 (flow7), -308.7 (flow9); met after repair (placement estimate)
-     - -22,649 (flow7), -25,072 (flow9) before repair
-     - -0.06 ps, 7,604 buffers (flow7); -0.26 ps, 6,051 buffers (flow9)
+       gates (flow7); every leaf and register-file inverter balanced, tclk at the muxes (flow9); each pin's
+       active edge measured as the targets do (flow10)
+     - after the tree -278.0 (flow7), -308.7 (flow9), -322.6 (flow10); met after repair (placement estimate)
+     - -22,649 (flow7), -25,072 (flow9), -24,832 (flow10) before repair
+     - -0.06 ps, 7,604 buffers (flow7); -0.26 ps, 6,051 (flow9); -0.32 ps, 6,548 (flow10)
      - -
      - -
-     - 104,570 (flow7), 104,178 (flow9)
+     - 104,570 (flow7), 104,178 (flow9), 104,638 (flow10)
      - -
    * - route-07
      - 888d1a7
@@ -231,6 +232,16 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - 0
      - repair stalled at -14.5 ps on scan inputs (TNS -0.17 ns) and was stopped
      - 0, 37.78% usage
+     - -
+     - -
+     - -
+   * - route-08
+     - 4851203
+     - flow9's global route and its repair; not routed (setup short on the P2 loop, hold repair stopped)
+     - -25.45 (global route, corrected estimate, after repair, 4 endpoints)
+     - -46
+     - repair stalled at -19.8 ps on scan inputs (TNS -95 ps) and was stopped
+     - 0, 37.62% usage
      - -
      - -
      - -

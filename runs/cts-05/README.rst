@@ -1,11 +1,12 @@
 ===================================================================================
-cts-05: the trees of flow7 and flow9, on route-06's placement
+cts-05: the trees of flow7, flow9 and flow10, on route-06's placement
 ===================================================================================
 
-Three trees on route-06's placement (``3_place.odb`` of flow6, flow of 56c9314, whose synthesis, floorplan and
-placement stamps they share): flow7 (flow of 888d1a7), flow8 (a trial between the two, not committed) and flow9
-(flow of d371f9f). Figures are at SS with the ``func`` constraints (``shift`` for tclk) and the placement estimate,
-from ``make targets`` and ``make idle-power`` on each ``4_cts.odb`` after repair, and from the stage logs.
+Four trees on route-06's placement (``3_place.odb`` of flow6, flow of 56c9314, whose synthesis, floorplan and
+placement stamps they share): flow7 (flow of 888d1a7), flow8 (a trial between flow7 and flow9, not committed), flow9
+(flow of d371f9f) and flow10 (flow of 47f3f9b). Figures are at SS with the ``func`` constraints (``shift`` for
+tclk) and the placement estimate, from ``make targets`` and ``make idle-power`` on each ``4_cts.odb`` after repair,
+and from the stage logs.
 
 Why route-06's global route missed hold
 =======================================
@@ -97,16 +98,39 @@ buffers (3.12%), SLVT 10.73% of 104,178 logic cells. CTS stage 15 min 29 s, on 4
 Every skew target passes on the tree's own estimate; insertion grew by 27 to 56 ps against flow7, since every point
 now waits for the latest one.
 
+The latest sinks of mclk and fclk are register-file pins (``gen_port[2].u_rob.gen_sram[3]`` wclk at 492.8 ps,
+``gen_sram[0]`` rclk at 491.2 ps), some 45 ps over the registers. flow9's balance measured a register-file pin by the
+earlier of its rise and fall arrival, which is the fall that the clock's rising edge makes; the targets count the
+pin's active rising edge from the clock's falling edge, and the two differ by the rise and fall delays through the
+tree and the inverter.
+
+flow10 (47f3f9b)
+================
+
+As flow9, with each clock pin measured by its active edge from the clock edge that launches it, as the targets
+count it. 911 points, target 440.4, 450.1 and 455.9 ps after three passes with 465, 425 and 359 buffers (478
+shared), then two buffers at the muxes' tclk inputs for a tclk target of 489.3 ps (through the three muxes: mclk
+469.6 to 509.0, fclk 475.0 to 499.6, rclk 451.8 to 470.0 ps). The repair after the tree went from -322.6 ps (TNS
+-24.8 ns, 427 endpoints) to met, hold -0.32 ps with 6,548 hold buffers (3.37%), SLVT 10.65% of 104,638 logic cells.
+
+::
+
+    mclk  skew 36.8 ps  insertion 473.7 ps   PASS / MISS   latest: scan_lockup_6_0, 473.7 ps
+    fclk  skew 24.6 ps  insertion 460.1 ps   PASS / MISS
+    rclk  skew 18.2 ps  insertion 461.9 ps   PASS / MISS
+    tclk  skew 31.5 ps  insertion 501.1 ps   PASS / MISS
+
+Its global route is run route-09.
+
 Weaknesses seen
 ===============
 
-- The latest sinks of mclk and fclk are now register-file pins (``gen_port[2].u_rob.gen_sram[3]`` wclk at 492.8 ps,
-  ``gen_sram[0]`` rclk at 491.2 ps), some 45 ps over the registers. The balance measures a register-file pin by the
-  earlier of its rise and fall arrival, which is the fall that the clock's rising edge makes; the targets count the
-  pin's active rising edge from the clock's falling edge. The two differ by the rise and fall delays through the
-  tree and the inverter. The balance should measure the active edge as the targets do.
-- The passes do not converge: each of the three placed 386 to 454 buffers, and the target rose by 7.6 ps. The plan
-  takes 15 ps a buffer; a BUFx4f between two others gives 13 to 14 ps at SS.
+- Balancing every point to the latest one costs insertion: flow10's is 473.7, 460.1, 461.9 and 501.1 ps, 15 to 45
+  ps over flow7's in mclk, fclk and rclk.
+- The passes do not converge: in flow9 each of the three placed 386 to 454 buffers, and the target rose by 7.6 ps
+  (flow10: 359 to 465, 15.5 ps). The plan takes 15 ps a buffer; a BUFx4f between two others gives 13 to 14 ps
+  at SS.
 - The clock gates' enables lose the padding that now stands behind the gates; the repair meets them on the
-  placement estimate (flow7 and flow9 both started near -300 ps on gate enables).
+  placement estimate (flow7, flow9 and flow10 all started near -300 ps on gate enables), and flow9's global route
+  ended 25 ps short on the P2 loop where flow7's met it (runs route-07 and route-08).
 - Insertion stays over 350 ps in every domain.

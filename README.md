@@ -16,9 +16,9 @@ and the clock ports at mid-south and mid-north. The picture is runs/route-05/lay
 
 Nothing is signed off. The figures below come from the bench, from the project's own target scripts and from the
 runs in `runs/`, each named with its commit. route-05 (flow of e973169) is the latest design routed to the end and
-run through the whole sign-off. route-06 (flow of 56c9314) took the fixes for route-05's misses and reached the
-repaired global route in this state of the repository; it has not been routed. Timing is at SS with 5% derates and
-the specification's uncertainties.
+run through the whole sign-off. route-06 to route-09 took the fixes for route-05's misses on one placement, with four
+clock trees (runs/cts-04 and cts-05), and reached the global route and its repair; none has been routed. Timing is
+at SS with 5% derates and the specification's uncertainties.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -26,18 +26,18 @@ the specification's uncertainties.
 | idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (8 from port acceptance) | bench `test=idle_hit`, d8c8bdf |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved to change no output (`make mutant-proof`) | CI function step, f2afd4b |
 | bench coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | CI function step, f2afd4b |
-| setup, both modes | met at SS and FF | route-05, routed and extracted: func -50.7 ps at SS over 212 endpoints (P2 path, bank tracker to port-queue candidates), +76.2 ps at TT, +119.4 ps at FF; shift +4.16 ns at SS. route-06, repaired global route with the corrected estimate: -17.0 ps over 3 endpoints after the setup repair (TNS -33 ps), on the P2 loop | sign-off run of route-05; route-06 |
-| hold, both modes | met at FF | route-05, routed and extracted: shift -26.3 ps at FF over 925 endpoints behind functional input ports, -5.1 ps at TT, -2.4 ps at SS; func -3.1 ps at FF. route-06, global route: the hold repair on the route was still running when this was written, at -76.3 ps on one scan input (u_backend.read_beats[4]) and TNS -1.5 ns | sign-off run of route-05; route-06 |
-| clock skew per domain | at most 80 ps | route-06 tree, placement estimate: mclk 49.6, fclk 88.9, rclk 4.7, tclk 89.9 ps over the three trees (route-05 routed: 141.2, 130.5, 22.9, 179.3) | `make targets` on route-06's tree, runs/cts-04 |
-| clock insertion per domain | at most 350 ps | route-06 tree: mclk 491.3, fclk 507.0, rclk 469.5, tclk 534.2 ps (route-05 routed: 466.1, 457.3, 375.6, 495.0); missed by three attempts, see `signoff/pending` | `make targets` on route-06's tree |
-| hold buffers | within 10% of standard-cell area | route-06 after the tree: 4.61% (9,089); route-05 routed: 5.30% (10,420) | `make targets` |
-| SLVT share | at most 32% of cells | route-06 after the tree: 9.87%; route-05 routed: 9.38% | `make targets` |
+| setup, both modes | met at SS and FF | route-05, routed and extracted: func -50.7 ps at SS over 212 endpoints (P2 path, bank tracker to port-queue candidates), +76.2 ps at TT, +119.4 ps at FF; shift +4.16 ns at SS. Repaired global routes with the corrected estimate: route-07 (flow7's tree) +8.35 ps, route-08 (flow9's tree) -25.45 ps over 4 P2 endpoints | sign-off run of route-05; route-07, route-08 |
+| hold, both modes | met at FF | route-05, routed and extracted: shift -26.3 ps at FF over 925 endpoints behind functional input ports, -5.1 ps at TT, -2.4 ps at SS; func -3.1 ps at FF. Global routes: the hold repair stalled on scan inputs at -14.5 ps (route-07) and -19.8 ps (route-08) and was stopped; the flow now bounds it and puts chains on what it leaves | sign-off run of route-05; route-07, route-08 |
+| clock skew per domain | at most 80 ps | flow10's tree, placement estimate: mclk 36.8, fclk 24.6, rclk 18.2, tclk 31.5 ps over the three trees (route-05 routed: 141.2, 130.5, 22.9, 179.3) | `make targets` on flow10's tree, runs/cts-05, 47f3f9b |
+| clock insertion per domain | at most 350 ps | flow10's tree: mclk 473.7, fclk 460.1, rclk 461.9, tclk 501.1 ps; flow7's 436.4, 444.9, 416.9, 481.6 (route-05 routed: 466.1, 457.3, 375.6, 495.0); missed by three attempts and two more, see `signoff/pending` | `make targets` on the trees of runs/cts-05 |
+| hold buffers | within 10% of standard-cell area | flow10 after the tree: 3.37% (6,548); route-05 routed: 5.30% (10,420) | `make targets` |
+| SLVT share | at most 32% of cells | flow10 after the tree: 10.65%; route-05 routed: 9.38% | `make targets` |
 | utilization at floorplan | 52% | 52.2% at the start of placement (both runs), 56.4% routed (route-05) | `make targets` |
-| die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381 um2, 1.597 | `make targets` on route-05 and route-06 |
-| cells | about 50,000 (estimate); the limits plan 100,000 | 107,419 logic cells routed (route-05); 106,565 after the tree (route-06) | `make targets` |
-| global-route overflow | none | none in either run; route-06 38.0% usage, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-06 |
-| idle standard-cell power | at most 15% of full load | route-06 after the tree: 22.29% (idle 7.02 mW, full 31.49 mW, placement estimate), a miss: the balance buffers on the ungated trunk; route-05 routed: 12.80%, not judged for a clock slew past the power tables | `make idle-power` on route-06's tree; route-05 |
-| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-05: SIGNOFF FAIL, open slack, electrical, clocks, drc (M7.W.3); route-06 not yet routed | `signoff run --record` on route-05 |
+| die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381 um2, 1.597 | `make targets` on route-05 and the trees of cts-05 |
+| cells | about 50,000 (estimate); the limits plan 100,000 | 107,419 logic cells routed (route-05); 104,638 after flow10's tree | `make targets` |
+| global-route overflow | none | none in any run; route-07 37.78% usage, route-08 37.62%, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-07, route-08 |
+| idle standard-cell power | at most 15% of full load | with the padding behind the gates: flow7's tree 12.85%, flow9's 13.20% (idle 3.83 mW, full 29.04 mW, placement estimate); route-06's tree, with it on the ungated trunk, 22.29% | `make idle-power` on the trees of runs/cts-05 |
+| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-05: SIGNOFF FAIL, open slack, electrical, clocks, drc (M7.W.3); nothing newer routed | `signoff run --record` on route-05 |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
 register files as given; their views are typical only, so figures on paths into and out of them rest on that view
@@ -102,28 +102,27 @@ Closed:
   committed file (`flow/pin_order.csv`) that the flow places from and `make handoff` checks against;
 - route-05's slow mclk branch: the flow clusters the small gated nets that the tree builder leaves unclustered
   (10.7 ps of clock slew at the two outlying registers on route-06's tree, against 347 ps routed on route-05);
+- the far loads of the builder's H-tree: each load more than 60 um from its driver moves to the nearest driver of its
+  level (route-06's global route had missed hold behind a leaf 118 um from its branch buffer, runs/cts-05);
 - the project's own scripts for the targets that sign-off does not measure (`doc/targets.rst`), the four-state
   reset simulation, the estimate-gap measurement and the hand-off summaries, each with a bad case that it is seen
   to fail on;
 - the hand-off views and their read-back (`make handoff`, built and read on route-05), and `doc/integration.rst`.
 
 Open (each with its figure in `signoff/pending`):
-- route-06 has not been routed. The detailed route was not started because the repair on the global route left
-  -17.0 ps on the P2 loop (3 endpoints), beyond the 7 ps gap that route-05's extraction left on the corrected estimate;
-- the P2 loop: the placement region for the tracker and the picker between the queue groups stopped the global
-  placer (GPL-0305). A trial with the tracker's registers seeded in that box on a grid made the P2 data path
-  190 ps longer (runs/route-06). Moving the tracker as a whole, or replicating the bank state at the queues in the
-  RTL, is the next step;
-- clock insertion: 469 to 534 ps on route-06's tree against 350, missed by three attempts (runs/cts-04); the design
-  is not signed off for it. Two changes not yet in the flow took 31 and 35 ps off in trials: the far gates at their
-  registers, and a buffer at each clock port and mux output;
-- idle power: 22.29% of full load on route-06's tree against 15%, because the balance chains stand on the ungated
-  trunk; padding behind the gates, where the trunk does not toggle in idle, is the next change;
-- clock skew: fclk 88.9 and tclk 89.9 ps on route-06's tree against 80 (placement estimate), the port slices' own
-  subtrees; mclk and rclk meet it;
+- nothing newer than route-05 has been routed. Of the global routes on route-06's placement, route-07 met setup
+  (+8.35 ps) but came from a tree with fclk and tclk skew over 80 ps; route-08 ended 25.45 ps short on the P2 loop;
+  the hold repair stalled on both and was stopped; route-09, on flow10's tree, is described in its record;
+- the P2 loop: with the corrected estimate the repair on the global route met it on flow7's tree and not on flow9's,
+  where its worst endpoints were the tracker's clock-gate enable and the queues' candidates; the cause of the
+  difference is not yet traced. Replicating the bank state at the queues in the RTL is still open;
+- clock insertion: 436 to 501 ps on the trees of runs/cts-05 against 350, missed by three attempts and two more; the
+  design is not signed off for it;
+- clock skew and idle power meet their targets on the trees' own estimate (flow10: 24.6 to 36.8 ps; flow7 and flow9:
+  12.85% and 13.20% idle), not yet on a routed database;
 - the double-width clock rule: with it, the clock nets above the leaves overflowed M5 and M6 in route-06's global
   route, and it was taken off (runs/route-06);
-- layout: route-05's M7.W.3 from the macro grid's via stacks; the one-column stacks are in route-06, not yet
+- layout: route-05's M7.W.3 from the macro grid's via stacks; the one-column stacks are in the later runs, not yet
   routed;
 - the ECO stage (`make eco`) has not yet run to its end;
 - a zero-delay bench cannot show the crossing hazards; `tb/crossing.sh` makes one synchronizer late, outside CI.
