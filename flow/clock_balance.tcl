@@ -106,26 +106,8 @@ proc balance_points {} {
   return $points
 }
 
-# The clock edge that a pin acts on, from its timing arcs (the same rule as scripts/targets/clock_tree.tcl)
-proc active_edge {pin} {
-  set found [dict create]
-  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge to_pin] ne $pin && [sta::is_clock [$edge to_pin]]} {
-      $edges finish
-      return ""
-    }
-    dict set found [$edge role] [[lindex [$edge timing_arcs] 0] from_edge_name]
-  }
-  $edges finish
-  foreach role {"Reg Clk to Q" "Latch En to Q" setup} {
-    if {[dict exists $found $role]} {
-      return [dict get $found $role]
-    }
-  }
-  return ""
-}
+# the clock edge that a pin acts on, as the targets take it
+source $::env(MSCH_ROOT)/flow/active_edge.tcl
 
 # Late latency of a clock pin's active edge from the clock edge that launches it, in ps, as the targets count it: a
 # register file's pin acts on the rising edge that the clock's falling edge makes through its inverter.
@@ -144,21 +126,31 @@ proc clock_arrival {iterm} {
   expr {1e12 * ([$path arrival] - [[lindex $clocks 0] time $source_edge])}
 }
 
-# middle of the registers' late arrivals below a balance point, in ps
-proc middle {point} {
-  set inst [$point getInst]
-  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+# earliest and latest register latency below a net, in ps, or nothing when no register below it is clocked
+proc arrival_spread {net} {
   set low 1e9
   set high -1e9
-  foreach iterm [registers_below [$output getNet]] {
+  foreach iterm [registers_below $net] {
     set arrival [clock_arrival $iterm]
     if {$arrival eq ""} continue
     set low [expr {min($low, $arrival)}]
     set high [expr {max($high, $arrival)}]
   }
   if {$low > $high} {
+    return {}
+  }
+  list $low $high
+}
+
+# middle of the registers' late arrivals below a balance point, in ps
+proc middle {point} {
+  set inst [$point getInst]
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+  set spread [arrival_spread [$output getNet]]
+  if {![llength $spread]} {
     error "clock_balance: no clocked register below [pin_name $point]"
   }
+  lassign $spread low high
   return [list [expr {($low + $high) / 2}] $low $high]
 }
 
@@ -339,17 +331,11 @@ estimate_parasitics -placement
 set tclk_middles {}
 foreach domain {mclk fclk rclk} {
   set mux [$block findInst u_${domain}_mux.u_mux]
-  set low 1e9
-  set high -1e9
-  foreach iterm [registers_below [[$mux findITerm Y] getNet]] {
-    set arrival [clock_arrival $iterm]
-    if {$arrival eq ""} continue
-    set low [expr {min($low, $arrival)}]
-    set high [expr {max($high, $arrival)}]
-  }
-  if {$low > $high} {
+  set spread [arrival_spread [[$mux findITerm Y] getNet]]
+  if {![llength $spread]} {
     error "clock_balance: no register clocked by tclk through u_${domain}_mux"
   }
+  lassign $spread low high
   dict set tclk_middles $domain [expr {($low + $high) / 2}]
   utl::info FLW 916 [format "clock_balance: tclk through u_%s_mux %7.1f %7.1f %7.1f" $domain $low \
     [dict get $tclk_middles $domain] $high]

@@ -76,26 +76,8 @@ if {$::env(TARGET_SPEF) ne ""} {
   }
 }
 
-# The edge at which a clock pin acts, or nothing for a pin that passes the clock on (a clock gate).
-proc active_edge {pin} {
-  set found [dict create]
-  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge to_pin] ne $pin && [sta::is_clock [$edge to_pin]]} {
-      $edges finish
-      return ""
-    }
-    dict set found [$edge role] [[lindex [$edge timing_arcs] 0] from_edge_name]
-  }
-  $edges finish
-  foreach role {"Reg Clk to Q" "Latch En to Q" setup} {
-    if {[dict exists $found $role]} {
-      return [dict get $found $role]
-    }
-  }
-  return ""
-}
+# the edge at which a clock pin acts, or nothing for a pin that passes the clock on (a clock gate)
+source [file normalize [file join [file dirname [info script]] .. .. flow active_edge.tcl]]
 
 # sinks: register clock pins, and the clock pins of the register files, which have no register in their view
 set sinks [dict create]
