@@ -245,6 +245,16 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
      - -
      - -
+   * - route-09
+     - 13d77bf
+     - flow10's global route and its repair; not routed (setup short on the P2 loop)
+     - -11.0 (global route, corrected estimate, after repair, 8 endpoints)
+     - -15
+     - see the record
+     - 0, 37.60% usage
+     - -
+     - -
+     - -
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.

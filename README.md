@@ -26,7 +26,7 @@ at SS with 5% derates and the specification's uncertainties.
 | idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (8 from port acceptance) | bench `test=idle_hit`, d8c8bdf |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved to change no output (`make mutant-proof`) | CI function step, f2afd4b |
 | bench coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | CI function step, f2afd4b |
-| setup, both modes | met at SS and FF | route-05, routed and extracted: func -50.7 ps at SS over 212 endpoints (P2 path, bank tracker to port-queue candidates), +76.2 ps at TT, +119.4 ps at FF; shift +4.16 ns at SS. Repaired global routes with the corrected estimate: route-07 (flow7's tree) +8.35 ps, route-08 (flow9's tree) -25.45 ps over 4 P2 endpoints | sign-off run of route-05; route-07, route-08 |
+| setup, both modes | met at SS and FF | route-05, routed and extracted: func -50.7 ps at SS over 212 endpoints (P2 path, bank tracker to port-queue candidates), +76.2 ps at TT, +119.4 ps at FF; shift +4.16 ns at SS. Repaired global routes with the corrected estimate: route-07 (flow7's tree) +8.35 ps, route-08 (flow9's tree) -25.45 ps over 4 P2 endpoints, route-09 (flow10's tree) -11.0 ps over 8 | sign-off run of route-05; route-07 to route-09 |
 | hold, both modes | met at FF | route-05, routed and extracted: shift -26.3 ps at FF over 925 endpoints behind functional input ports, -5.1 ps at TT, -2.4 ps at SS; func -3.1 ps at FF. Global routes: the hold repair stalled on scan inputs at -14.5 ps (route-07) and -19.8 ps (route-08) and was stopped; the flow now bounds it and puts chains on what it leaves | sign-off run of route-05; route-07, route-08 |
 | clock skew per domain | at most 80 ps | flow10's tree, placement estimate: mclk 36.8, fclk 24.6, rclk 18.2, tclk 31.5 ps over the three trees (route-05 routed: 141.2, 130.5, 22.9, 179.3) | `make targets` on flow10's tree, runs/cts-05, 47f3f9b |
 | clock insertion per domain | at most 350 ps | flow10's tree: mclk 473.7, fclk 460.1, rclk 461.9, tclk 501.1 ps; flow7's 436.4, 444.9, 416.9, 481.6 (route-05 routed: 466.1, 457.3, 375.6, 495.0); missed by three attempts and two more, see `signoff/pending` | `make targets` on the trees of runs/cts-05 |
@@ -35,8 +35,8 @@ at SS with 5% derates and the specification's uncertainties.
 | utilization at floorplan | 52% | 52.2% at the start of placement (both runs), 56.4% routed (route-05) | `make targets` |
 | die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381 um2, 1.597 | `make targets` on route-05 and the trees of cts-05 |
 | cells | about 50,000 (estimate); the limits plan 100,000 | 107,419 logic cells routed (route-05); 104,638 after flow10's tree | `make targets` |
-| global-route overflow | none | none in any run; route-07 37.78% usage, route-08 37.62%, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-07, route-08 |
-| idle standard-cell power | at most 15% of full load | with the padding behind the gates: flow7's tree 12.85%, flow9's 13.20% (idle 3.83 mW, full 29.04 mW, placement estimate); route-06's tree, with it on the ungated trunk, 22.29% | `make idle-power` on the trees of runs/cts-05 |
+| global-route overflow | none | none in any run; route-09 37.60% usage, route-07 37.78%, route-08 37.62%, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-07 to route-09 |
+| idle standard-cell power | at most 15% of full load | with the padding behind the gates: flow10's tree 13.16% (idle 3.82 mW, full 29.05 mW, placement estimate), flow7's 12.85%, flow9's 13.20%; route-06's tree, with it on the ungated trunk, 22.29% | `make idle-power` on the trees of runs/cts-05 |
 | whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-05: SIGNOFF FAIL, open slack, electrical, clocks, drc (M7.W.3); nothing newer routed | `signoff run --record` on route-05 |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
@@ -111,15 +111,15 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - nothing newer than route-05 has been routed. Of the global routes on route-06's placement, route-07 met setup
-  (+8.35 ps) but came from a tree with fclk and tclk skew over 80 ps; route-08 ended 25.45 ps short on the P2 loop;
-  the hold repair stalled on both and was stopped; route-09, on flow10's tree, is described in its record;
+  (+8.35 ps) but came from a tree with fclk and tclk skew over 80 ps; route-08 and route-09, on the trees that meet
+  the skew, ended 25.45 and 11.0 ps short on the P2 loop. The hold repair on the route stalls on scan inputs;
 - the P2 loop: with the corrected estimate the repair on the global route met it on flow7's tree and not on flow9's,
   where its worst endpoints were the tracker's clock-gate enable and the queues' candidates; the cause of the
   difference is not yet traced. Replicating the bank state at the queues in the RTL is still open;
 - clock insertion: 436 to 501 ps on the trees of runs/cts-05 against 350, missed by three attempts and two more; the
   design is not signed off for it;
-- clock skew and idle power meet their targets on the trees' own estimate (flow10: 24.6 to 36.8 ps; flow7 and flow9:
-  12.85% and 13.20% idle), not yet on a routed database;
+- clock skew and idle power meet their targets on the trees' own estimate (flow10: 24.6 to 36.8 ps and 13.16% idle),
+  not yet on a routed database;
 - the double-width clock rule: with it, the clock nets above the leaves overflowed M5 and M6 in route-06's global
   route, and it was taken off (runs/route-06);
 - layout: route-05's M7.W.3 from the macro grid's via stacks; the one-column stacks are in the later runs, not yet
