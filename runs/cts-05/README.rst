@@ -120,7 +120,11 @@ shared), then two buffers at the muxes' tclk inputs for a tclk target of 489.3 p
     rclk  skew 18.2 ps  insertion 461.9 ps   PASS / MISS
     tclk  skew 31.5 ps  insertion 501.1 ps   PASS / MISS
 
-Its global route is run route-09.
+    idle power 13.16% of full load, PASS (idle 3.82 mW, of which clock 1.06; full 29.05 mW); flow9's tree 13.20%
+    worst clock-pin slew 77.7 ps at SS (the power script's check)
+
+Rebuilt with a6b2852, where the active-edge procedure moved into flow/active_edge.tcl, the tree came out the same to
+the byte (``4_1_cts_tree.odb``, md5 4a7befe7), and flow10's stamps were adopted. Its global route is run route-09.
 
 Weaknesses seen
 ===============
