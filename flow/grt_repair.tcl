@@ -37,7 +37,15 @@ repair_timing -setup -setup_margin 7 -repair_tns $::env(MSCH_TNS_END_PERCENT) \
 # held WNS at -14.5 ps on scan inputs for 1,800 more while it placed 1,300 buffers; on flow9's it reached -19.8 ps
 # and TNS -95 ps with 2,197 buffers and placed 1,800 more in the next 2,300 iterations with no gain (past the
 # -max_iterations of 3,500 that it was given). What it leaves gets chains of its own.
-repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 2 -verbose
+# Reaching the bound is an error of the resizer's (RSZ-0060, after "Inserted N hold buffers"), which stopped flow10's
+# repair stage with 2,158 buffers placed; here it ends the repair and the chains follow. Any other error still stops.
+if {[catch {repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 2 -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  utl::warn FLW 920 "grt_repair: the hold repair stopped at its bound of 2% of the instances in buffers ($message)"
+}
+estimate_parasitics -global_routing
 source $::env(MSCH_ROOT)/flow/hold_chains.tcl
 hold_chains $grt_hold_margin grt_hold
 global_route -start_incremental

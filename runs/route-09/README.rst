@@ -68,4 +68,7 @@ Repair on the route
 - Hold, 10 ps margin, bounded at 2% of the instances in buffers: 3,731 endpoints. The repair reached -25.0 ps on
   ``gen_port[3].u_queue.entry[120]/SI`` and TNS -0.198 ns with about 1,020 buffers by iteration 1,190, and then
   placed about 1,100 more by iteration 2,340 with no gain in either: the buffer bound stops the stall, but late.
-  The repair was still placing buffers at landing; its end is not recorded here.
+  At 2,158 buffers the bound ended it with an error of the resizer's (``RSZ-0060 Max buffer count reached``), which
+  stopped the stage: no repaired database was written, and the chains did not run. The flow now catches that error
+  and goes on to the chains (the commit after this record); that path has not yet run: a check on this route's
+  database with a bound of 0.005% placed all 83 buffers that SS alone asked for without reaching the bound.

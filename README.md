@@ -112,7 +112,8 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 - nothing newer than route-05 has been routed. Of the global routes on route-06's placement, route-07 met setup
   (+8.35 ps) but came from a tree with fclk and tclk skew over 80 ps; route-08 and route-09, on the trees that meet
-  the skew, ended 25.45 and 11.0 ps short on the P2 loop. The hold repair on the route stalls on scan inputs;
+  the skew, ended 25.45 and 11.0 ps short on the P2 loop. The hold repair on the route stalls on scan inputs, and on
+  route-09 its bound stopped the stage (RSZ-0060); the flow now catches that, not yet run;
 - the P2 loop: with the corrected estimate the repair on the global route met it on flow7's tree and not on flow9's,
   where its worst endpoints were the tracker's clock-gate enable and the queues' candidates; the cause of the
   difference is not yet traced. Replicating the bank state at the queues in the RTL is still open;
