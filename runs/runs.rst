@@ -250,7 +250,7 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - flow10's global route and its repair; not routed (setup short on the P2 loop)
      - -11.0 (global route, corrected estimate, after repair, 8 endpoints)
      - -15
-     - see the record
+     - repair stalled at -25.0 ps on scan inputs (TNS -0.198 ns); its buffer bound stopped the stage (RSZ-0060)
      - 0, 37.60% usage
      - -
      - -
