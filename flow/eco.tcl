@@ -51,7 +51,7 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 if {$::env(MSCH_ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -setup_margin 0 -max_iterations $::env(MSCH_ECO_SETUP_ITERATIONS) -verbose
 }
-repair_timing -hold -hold_margin $::env(MSCH_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+hold_repair_bounded $::env(MSCH_ECO_HOLD_MARGIN) 2
 hold_chains $::env(MSCH_ECO_HOLD_MARGIN) eco_hold
 # Only new and resized cells move in legalisation: every other cell is locked around it.
 set locked {}

@@ -32,21 +32,14 @@ set grt_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 10}]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 7 -repair_tns $::env(MSCH_TNS_END_PERCENT) \
   -max_iterations $::env(MSCH_GRT_REPAIR_ITERATIONS) -verbose
-# The hold repair is bounded by the buffers it may place, 2% of the instances (about 2,200): its iteration count
-# bounds nothing here. On flow7's global route it brought TNS from -15.1 ns to -0.17 ns in 3,500 iterations and then
+# The hold repair is bounded by the buffers it may place, 2% of the instances (about 2,200), in
+# flow/hold_chains.tcl. On flow7's global route it brought TNS from -15.1 ns to -0.17 ns in 3,500 iterations and then
 # held WNS at -14.5 ps on scan inputs for 1,800 more while it placed 1,300 buffers; on flow9's it reached -19.8 ps
-# and TNS -95 ps with 2,197 buffers and placed 1,800 more in the next 2,300 iterations with no gain (past the
-# -max_iterations of 3,500 that it was given). What it leaves gets chains of its own.
-# Reaching the bound is an error of the resizer's (RSZ-0060, after "Inserted N hold buffers"), which stopped flow10's
-# repair stage with 2,158 buffers placed; here it ends the repair and the chains follow. Any other error still stops.
-if {[catch {repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 2 -verbose} message]} {
-  if {![string match *RSZ-0060* $message]} {
-    error $message
-  }
-  utl::warn FLW 920 "grt_repair: the hold repair stopped at its bound of 2% of the instances in buffers ($message)"
-}
-estimate_parasitics -global_routing
+# and TNS -95 ps with 2,197 buffers and placed 1,800 more in the next 2,300 iterations with no gain. What it leaves
+# gets chains of its own.
 source $::env(MSCH_ROOT)/flow/hold_chains.tcl
+hold_repair_bounded $grt_hold_margin 2
+estimate_parasitics -global_routing
 hold_chains $grt_hold_margin grt_hold
 global_route -start_incremental
 detailed_placement

@@ -34,3 +34,17 @@ proc hold_chains {margin prefix} {
   }
   utl::info FLW 912 "$prefix: $added buffers in chains on [dict size $misses] hold endpoints"
 }
+
+# repair_timing -hold bounded by the buffers it may place, a percentage of the instances: its -max_iterations bounds
+# nothing there (on flow7's global route it held -14.5 ps on scan inputs for 1,800 iterations past its bound).
+# Reaching the bound is an error of the resizer's (RSZ-0060, after "Inserted N hold buffers"), which stopped
+# flow10's repair stage with 2,158 buffers placed; here it ends the repair, and the caller's chains follow. Any
+# other error still stops.
+proc hold_repair_bounded {margin percent} {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    utl::warn FLW 920 "hold repair stopped at its bound of $percent% of the instances in buffers ($message)"
+  }
+}
