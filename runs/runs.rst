@@ -255,6 +255,26 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
      - -
      - -
+   * - place-07
+     - 83b57f2
+     - two placement trials for the P2 loop (a region for the tracker and picker; a stronger timing-driven net weight); no new placement
+     - -93.1 (route-06's placement, ideal clocks, the queues' candidates)
+     - -10,759
+     - not judged
+     - -
+     - -
+     - -
+     - -
+   * - route-10
+     - 1c7593a
+     - flow10's global route and its repair to the end, then the detailed route (started with setup 11.0 ps short)
+     - -11.0 (global route, corrected estimate, after repair, 3 endpoints)
+     - -15
+     - met at SS and FF in both modes (+6.66 ps in the flow's view); 2,158 repair and 1,315 chain buffers
+     - 0
+     - -
+     - 109,021
+     - -
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.
