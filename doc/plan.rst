@@ -409,6 +409,16 @@ Timing budget
    * - crossings
      - ``set_max_delay -ignore_clock_latency`` of the faster period, with ``set_false_path -hold``
 
+Skew is used on purpose on the P2 loop, at its capture registers only and only in the ECO on the routed design
+(``flow/useful_skew.tcl``). After the setup repair, a register whose data input still misses setup gets one or two
+BUFx2 on its clock pin when every path it launches and every input but its clock keep 2 ps of slack after the
+buffers' cost at 25 ps each (the worst case at SS). Hold is checked there on the flow's constraints, which hold both
+modes, and again by the ECO's hold repair after it, by the sign-off's hold check at FF in both modes, and by the
+skew and insertion targets per domain on the final database. The buffers are named ``eco_skew_*``; they are clock
+buffers, not hold buffers. On route-11's global route (run route-11) the three endpoints that the repair left
+(``candidate`` registers of queue 2, -11.0, -3.1 and -1.1 ps) each took one buffer and met setup in a trial on a copy of that database; the step has not yet reached a
+routed result.
+
 Vt use starts with LVT, keeps RVT for hold and idle paths and uses SLVT only where setup demands it, below 32% of
 cells. Cells outside the P2 loop are swapped to higher Vt by slack, because leakage at SS and 100 C is several times
 that at TT and sets the floor of idle power.

@@ -51,6 +51,11 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 if {$::env(MSCH_ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -setup_margin 0 -max_iterations $::env(MSCH_ECO_SETUP_ITERATIONS) -verbose
 }
+# What the setup repair leaves on register inputs is given skew on purpose where the register's launched paths and
+# its inputs' hold slack allow it (flow/useful_skew.tcl): a 2 ps margin, 20 ps of gain and 27 ps of cost per BUFx2 as
+# measured on route-11's global route, two buffers per register at most, the worst 200 endpoints.
+source $::env(MSCH_ROOT)/flow/useful_skew.tcl
+useful_skew eco_skew 2 20 27 2 200
 hold_repair_bounded $::env(MSCH_ECO_HOLD_MARGIN) 2
 hold_chains $::env(MSCH_ECO_HOLD_MARGIN) eco_hold
 # Only new and resized cells move in legalisation: every other cell is locked around it.

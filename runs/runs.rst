@@ -275,6 +275,16 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
      - 109,021
      - -
+   * - route-11
+     - 190b00f
+     - flow10 rebuilt from a clean folder (route-10's global route to the figure), detailed route without violations, extracted; ECO stopped in its detailed route
+     - -45.12 (routed and extracted, 60 endpoints, P2 loop)
+     - -412
+     - -2.16 ps in the flow's view; at FF in both modes met on the sign-off constraints (+0.22 and +5.51 ps)
+     - 0
+     - 0 (router)
+     - 109,021
+     - -
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.

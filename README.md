@@ -16,8 +16,10 @@ and the clock ports at mid-south and mid-north. The picture is runs/route-05/lay
 
 Nothing is signed off. The figures below come from the bench, from the project's own target scripts and from the
 runs in `runs/`, each named with its commit. route-05 (flow of e973169) is the latest design routed to the end and
-run through the whole sign-off. route-06 to route-09 took the fixes for route-05's misses on one placement, with four
-clock trees (runs/cts-04 and cts-05), and reached the global route and its repair; none has been routed. Timing is
+run through the whole sign-off. route-06 to route-10 took the fixes for route-05's misses on one placement, with four
+clock trees (runs/cts-04 and cts-05), and reached the global route and its repair. route-11 (190b00f) rebuilt
+flow10 from a clean folder to the same figures and routed it without violations; routed and extracted it misses
+setup by 45.1 ps on the P2 loop, and its ECO stage was stopped in its detailed route (runs/route-11). Timing is
 at SS with 5% derates and the specification's uncertainties.
 
 | target | specification | measured | run, commit |
@@ -110,7 +112,11 @@ Closed:
 - the hand-off views and their read-back (`make handoff`, built and read on route-05), and `doc/integration.rst`.
 
 Open (each with its figure in `signoff/pending`):
-- nothing newer than route-05 has been routed. Of the global routes on route-06's placement, route-07 met setup
+- route-11 (runs/route-11), routed and extracted: setup -45.12 ps at SS over 61 P2 endpoints, 109 slew misses at
+  SS and 142 at FF, hold met at FF in both modes on the sign-off constraints, skew 18.3 to 62.2 ps (PASS), insertion
+  455.9 to 525.7 ps (MISS). The ECO stage's detailed route took the whole design (2.48 million violations, 45 GB)
+  and was stopped; the skew step for the P2 capture registers (`flow/useful_skew.tcl`) is in the ECO and met setup in
+  a trial on the global route only. Of the earlier global routes: Of the global routes on route-06's placement, route-07 met setup
   (+8.35 ps) but came from a tree with fclk and tclk skew over 80 ps; route-08 and route-09, on the trees that meet
   the skew, ended 25.45 and 11.0 ps short on the P2 loop. The hold repair on the route stalls on scan inputs, and on
   route-09 its bound stopped the stage (RSZ-0060); the flow now catches that, not yet run;
@@ -125,5 +131,5 @@ Open (each with its figure in `signoff/pending`):
   route, and it was taken off (runs/route-06);
 - layout: route-05's M7.W.3 from the macro grid's via stacks; the one-column stacks are in the later runs, not yet
   routed;
-- the ECO stage (`make eco`) has not yet run to its end;
+- the ECO stage (`make eco`) has not yet run to its end: its detailed route does not keep to the changed nets;
 - a zero-delay bench cannot show the crossing hazards; `tb/crossing.sh` makes one synchronizer late, outside CI.
