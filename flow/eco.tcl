@@ -8,13 +8,23 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extracted parasitics, one rule set for every corner. Each corner reads the SPEF itself, since one read leaves
-# the fast corner on estimates.
-proc eco_timing {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
-  read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_$name.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_$name.spef
+# Extracted parasitics, one rule set for every corner. The extraction runs in an OpenROAD process of its own on
+# the database file, because extract_parasitics rewrites every wire it reads: on the stock gcd design a routed
+# database went from 5 to 5,844 DRC violations, and the ECO's detailed route then had all of them to mend
+# (OpenROAD issue 11471). Each corner reads the SPEF itself, since one read leaves the fast corner on estimates.
+proc eco_timing {name odb} {
+  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
+  set script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
+  set out [open $script w]
+  puts $out "read_db $odb"
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $out "write_spef $spef"
+  close $out
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
+    >& $::env(LOG_DIR)/5_4_eco_extract_$name.log
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
   report_tns
   report_wns
   report_worst_slack -min
@@ -23,8 +33,7 @@ proc eco_timing {name} {
 # chains of hold buffers on the endpoints that repair_timing leaves
 source $::env(MSCH_ROOT)/flow/hold_chains.tcl
 
-define_process_corner -ext_model_index 0 X
-eco_timing before
+eco_timing before $::env(RESULTS_DIR)/5_route.odb
 
 # Nothing to mend: the routed database goes on as it is.
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $::env(MSCH_ECO_HOLD_MARGIN)} {
@@ -44,12 +53,17 @@ foreach inst [$block getInsts] {
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 remove_fillers
+# The global router takes its routes from the database's guides first. Without that, repair_timing on the stock
+# gcd stopped at once with RSZ-0074 on a net it had not changed.
+grt::have_routes
 global_route -start_incremental
 # Slew and capacitance against extracted parasitics: on route-04, 194 pins at SS were over the 320 ps limit once
 # routed, after repair_design at global route had left none.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+# The nets that the repair changes have no extracted parasitics until they are routed again, and the resizer times
+# them on the wire-load model (EST-0027), so the repair keeps a margin of 5 ps for their routed wire.
 if {$::env(MSCH_ECO_SETUP_ITERATIONS) > 0} {
-  repair_timing -setup -setup_margin 0 -max_iterations $::env(MSCH_ECO_SETUP_ITERATIONS) -verbose
+  repair_timing -setup -setup_margin 5 -max_iterations $::env(MSCH_ECO_SETUP_ITERATIONS) -verbose
 }
 # What the setup repair leaves on register inputs is given skew on purpose where the register's launched paths and
 # its inputs' hold slack allow it (flow/useful_skew.tcl): a 2 ps margin, 20 ps of gain and 27 ps of cost per BUFx2 as
@@ -95,8 +109,17 @@ foreach net [dict values $changed] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 910 "eco: [dict size $changed] nets routed again"
 global_route -end_incremental -allow_congestion
+
+# The incremental global route also drops the wires of every net that the repair touched, kept or undone, so the
+# detailed router takes more nets than the changed cells have.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+utl::info FLW 910 "eco: [dict size $changed] nets on changed cells, $unrouted nets routed again"
 
 # The router can stop on a pin that lost its access point (DRT-1231 and the like), on a net that the ECO did not touch, when a
 # neighbour moved. That net then loses its wires too and the router runs again, up to four more times; any other
@@ -150,8 +173,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# timing after the ECO
-eco_timing after
-
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# timing after the ECO
+eco_timing after $::env(RESULTS_DIR)/6_1_fill.odb
