@@ -30,96 +30,9 @@ proc eco_timing {name odb} {
   report_worst_slack -min
 }
 
-# chains of hold buffers on the endpoints that repair_timing leaves
+# chains of hold buffers on the endpoints that repair_timing leaves, and skew on purpose at setup endpoints
 source $::env(MSCH_ROOT)/flow/hold_chains.tcl
-
-eco_timing before $::env(RESULTS_DIR)/5_route.odb
-
-# Nothing to mend: the routed database goes on as it is.
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $::env(MSCH_ECO_HOLD_MARGIN)} {
-  utl::info FLW 911 "eco: setup and hold met, nothing changed"
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  exit
-}
-
-# placement before the edits
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-remove_fillers
-# The global router takes its routes from the database's guides first. Without that, repair_timing on the stock
-# gcd stopped at once with RSZ-0074 on a net it had not changed.
-grt::have_routes
-global_route -start_incremental
-# Slew and capacitance against extracted parasitics: on route-04, 194 pins at SS were over the 320 ps limit once
-# routed, after repair_design at global route had left none.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-# The nets that the repair changes have no extracted parasitics until they are routed again, and the resizer times
-# them on the wire-load model (EST-0027), so the repair keeps a margin of 5 ps for their routed wire.
-if {$::env(MSCH_ECO_SETUP_ITERATIONS) > 0} {
-  repair_timing -setup -setup_margin 5 -max_iterations $::env(MSCH_ECO_SETUP_ITERATIONS) -verbose
-}
-# What the setup repair leaves on register inputs is given skew on purpose where the register's launched paths and
-# its inputs' hold slack allow it (flow/useful_skew.tcl): a 2 ps margin, 20 ps of gain and 27 ps of cost per BUFx2 as
-# measured on route-11's global route, two buffers per register at most, the worst 200 endpoints.
 source $::env(MSCH_ROOT)/flow/useful_skew.tcl
-useful_skew eco_skew 2 20 27 2 200
-hold_repair_bounded $::env(MSCH_ECO_HOLD_MARGIN) 2
-hold_chains $::env(MSCH_ECO_HOLD_MARGIN) eco_hold
-# Only new and resized cells move in legalisation: every other cell is locked around it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Every net on a new, moved or resized cell loses its wires, so that the router takes it again in full.
-set changed {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -allow_congestion
-
-# The incremental global route also drops the wires of every net that the repair touched, kept or undone, so the
-# detailed router takes more nets than the changed cells have.
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-utl::info FLW 910 "eco: [dict size $changed] nets on changed cells, $unrouted nets routed again"
 
 # The router can stop on a pin that lost its access point (DRT-1231 and the like), on a net that the ECO did not touch, when a
 # neighbour moved. That net then loses its wires too and the router runs again, up to four more times; any other
@@ -138,7 +51,7 @@ proc eco_route_args {} {
   return $args
 }
 proc eco_detailed_route {block} {
-  for {set round 1} {1} {incr round} {
+  for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
@@ -152,8 +65,8 @@ proc eco_detailed_route {block} {
     # (MASTER)"
     set pins [concat [regexp -all -inline {\] Pin (\S+) does not have (?:an? )?access point} $output] \
       [regexp -all -inline {\] No access point for (\S+) \(} $output]]
-    if {![string match DRT-* $message] || $pins eq "" || $round == 5} {
-      error "eco: detailed_route stopped in round $round: $message"
+    if {![string match DRT-* $message] || $pins eq "" || $attempt == 5} {
+      error "eco: detailed_route stopped in attempt $attempt: $message"
     }
     foreach {- name} $pins {
       set iterm [$block findITerm $name]
@@ -164,17 +77,118 @@ proc eco_detailed_route {block} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      utl::warn FLW 914 "eco: $name had no access point in round $round; net [$net getName] is routed again"
+      utl::warn FLW 914 "eco: $name had no access point in attempt $attempt; net [$net getName] is routed again"
     }
   }
 }
-eco_detailed_route $block
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+
+set block [ord::get_db_block]
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Each round repairs on the extraction of the last routed result and routes what it changed. A round's own view
+# of the changed nets is an estimate, so the next round judges them extracted.
+set rounds 3
+set result $::env(RESULTS_DIR)/5_route.odb
+eco_timing before $result
+for {set round 1} {1} {incr round} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  if {$setup >= 0 && $hold >= $::env(MSCH_ECO_HOLD_MARGIN)} {
+    utl::info FLW 911 [format "eco: setup and hold met after %d rounds" [expr {$round - 1}]]
+    break
+  }
+  if {$round > $rounds} {
+    utl::warn FLW 915 [format "eco: %d rounds, setup %.2f ps and hold %.2f ps left" $rounds $setup $hold]
+    break
+  }
+
+  # placement before the edits
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  remove_fillers
+  # The global router takes its routes from the database's guides first. Without that, repair_timing on the stock
+  # gcd stopped at once with RSZ-0074 on a net it had not changed.
+  grt::have_routes
+  global_route -start_incremental
+  # Slew and capacitance against extracted parasitics: on route-04, 194 pins at SS were over the 320 ps limit once
+  # routed, after repair_design at global route had left none.
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  # The nets that the repair changes have no extracted parasitics until they are routed again, and the resizer times
+  # them on the wire-load model (EST-0027). In route-12's first round it read +5.0 ps where the extraction then gave
+  # -26.1 ps, so the repair keeps a margin of 20 ps, below that 31 ps.
+  if {$::env(MSCH_ECO_SETUP_ITERATIONS) > 0} {
+    repair_timing -setup -setup_margin 20 -max_iterations $::env(MSCH_ECO_SETUP_ITERATIONS) -verbose
+  }
+  # What the setup repair leaves on register inputs is given skew on purpose where the register's launched paths and
+  # its inputs' hold slack allow it (flow/useful_skew.tcl): a 2 ps margin, 20 ps of gain and 27 ps of cost per BUFx2 as
+  # measured on route-11's global route, two buffers per register at most, the worst 200 endpoints.
+  useful_skew eco_skew$round 2 20 27 2 200
+  hold_repair_bounded $::env(MSCH_ECO_HOLD_MARGIN) 2
+  # The chains' names count from zero in each call, so only one round may add chains.
+  if {[$block findInst eco_hold_0] eq "NULL"} {
+    hold_chains $::env(MSCH_ECO_HOLD_MARGIN) eco_hold
+  }
+  # Only new and resized cells move in legalisation: every other cell is locked around it.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Every net on a new, moved or resized cell loses its wires, so that the router takes it again in full.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+
+  # The incremental global route also drops the wires of every net that the repair touched, kept or undone, so the
+  # detailed router takes more nets than the changed cells have.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  utl::info FLW 910 "eco round $round: [dict size $changed] nets on changed cells, $unrouted nets routed again"
+
+  eco_detailed_route $block
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  set result $::env(RESULTS_DIR)/5_4_eco_round$round.odb
+  orfs_write_db $result
+  eco_timing round$round $result
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# timing after the ECO
-eco_timing after $::env(RESULTS_DIR)/6_1_fill.odb

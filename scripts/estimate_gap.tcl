@@ -98,6 +98,19 @@ foreach line [split [sta::redirect_string_end] "\n"] {
     lappend unannotated $name
   }
 }
+# The clock ports' own nets can lack a global route to the port pin (EST-0026 in flow10's global route). They
+# are excused only by name, in GAP_EXCUSED_NETS, and the summary lists them.
+set excused {}
+if {[info exists ::env(GAP_EXCUSED_NETS)]} {
+  foreach name $::env(GAP_EXCUSED_NETS) {
+    set index [lsearch -exact $unannotated $name]
+    if {$index < 0} {
+      error "estimate_gap: $name is excused but has parasitics or no driver"
+    }
+    set unannotated [lreplace $unannotated $index $index]
+    lappend excused $name
+  }
+}
 if {[llength $unannotated]} {
   error "estimate_gap: [llength $unannotated] drivers have no parasitics, among them [lrange $unannotated 0 4]"
 }
@@ -106,6 +119,9 @@ set summary [open $out/summary.txt w]
 puts $summary "stage $stage"
 puts $summary "dbu_per_micron [$block getDbUnitsPerMicron]"
 puts $summary "database $::env(GAP_ODB)"
+if {[llength $excused]} {
+  puts $summary "excused_without_parasitics $excused"
+}
 if {$stage eq "routed"} {
   puts $summary "parasitics $::env(GAP_SPEF)"
 } else {
