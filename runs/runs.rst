@@ -285,6 +285,16 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - 0 (router)
      - 109,021
      - -
+   * - route-12
+     - 7bd6283
+     - flow10 rebuilt (route-11 to the figure), one ECO round routed clean, final report and GDS; sign-off timing and layout checks
+     - -26.1 (sign-off, func SS, 18 endpoints, P2 loop)
+     - -144
+     - shift FF -2.6 ps over 27 endpoints behind dsp_wr_data inputs; every other view met
+     - 0
+     - 0 (router)
+     - 109,081
+     - -
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.

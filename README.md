@@ -6,11 +6,11 @@ bursts, queues them per port and issues one DRAM command per 900 MHz memory-cloc
 engine, by QoS class, then page hits, then age. Write data waits in a shared write buffer and read data returns through
 a reorder buffer per port. It is built flat in ASAP7 as one level, `msch`, with 21 SRAM macros.
 
-![The routed layout of run route-05](runs/route-05/layout-small.png)
+![The routed layout of run route-12](runs/route-12/layout-small.png)
 
-The routed and filled layout of run route-05 (flow of e973169), the latest design routed to the end: the reorder
-buffers' register files in a row under the initiator ports at the north edge, the write buffer's at the south edge,
-and the clock ports at mid-south and mid-north. The picture is runs/route-05/layout.png scaled to 550 pixels.
+The routed and filled layout of run route-12 (flow of 7bd6283) after its timing ECO: the reorder buffers' register
+files in a row under the initiator ports at the north edge, the write buffer's at the south edge, and the clock ports
+at mid-south and mid-north. The picture is the final database drawn by flow/picture.tcl and scaled to 550 pixels.
 
 ## Targets and results
 
@@ -19,8 +19,10 @@ runs in `runs/`, each named with its commit. route-05 (flow of e973169) is the l
 run through the whole sign-off. route-06 to route-10 took the fixes for route-05's misses on one placement, with four
 clock trees (runs/cts-04 and cts-05), and reached the global route and its repair. route-11 (190b00f) rebuilt
 flow10 from a clean folder to the same figures and routed it without violations; routed and extracted it misses
-setup by 45.1 ps on the P2 loop, and its ECO stage was stopped in its detailed route (runs/route-11). Timing is
-at SS with 5% derates and the specification's uncertainties.
+setup by 45.1 ps on the P2 loop, and its ECO stage was stopped in its detailed route (runs/route-11). route-12
+(7bd6283) rebuilt flow10 again, mended the ECO's detailed route and took one ECO round to a final database and GDS,
+with the sign-off's timing and layout checks run on it (runs/route-12); the whole sign-off run has not been repeated
+on it. Timing is at SS with 5% derates and the specification's uncertainties.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -28,15 +30,15 @@ at SS with 5% derates and the specification's uncertainties.
 | idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (8 from port acceptance) | bench `test=idle_hit`, d8c8bdf |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved to change no output (`make mutant-proof`) | CI function step, f2afd4b |
 | bench coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | CI function step, f2afd4b |
-| setup, both modes | met at SS and FF | route-05, routed and extracted: func -50.7 ps at SS over 212 endpoints (P2 path, bank tracker to port-queue candidates), +76.2 ps at TT, +119.4 ps at FF; shift +4.16 ns at SS. Repaired global routes with the corrected estimate: route-07 (flow7's tree) +8.35 ps, route-08 (flow9's tree) -25.45 ps over 4 P2 endpoints, route-09 (flow10's tree) -11.0 ps over 8 | sign-off run of route-05; route-07 to route-09 |
-| hold, both modes | met at FF | route-05, routed and extracted: shift -26.3 ps at FF over 925 endpoints behind functional input ports, -5.1 ps at TT, -2.4 ps at SS; func -3.1 ps at FF. Global routes: the hold repair stalled on scan inputs at -14.5 ps (route-07) and -19.8 ps (route-08) and was stopped; the flow now bounds it and puts chains on what it leaves | sign-off run of route-05; route-07, route-08 |
-| clock skew per domain | at most 80 ps | flow10's tree, placement estimate: mclk 36.8, fclk 24.6, rclk 18.2, tclk 31.5 ps over the three trees (route-05 routed: 141.2, 130.5, 22.9, 179.3) | `make targets` on flow10's tree, runs/cts-05, 47f3f9b |
-| clock insertion per domain | at most 350 ps | flow10's tree: mclk 473.7, fclk 460.1, rclk 461.9, tclk 501.1 ps; flow7's 436.4, 444.9, 416.9, 481.6 (route-05 routed: 466.1, 457.3, 375.6, 495.0); missed by three attempts and two more, see `signoff/pending` | `make targets` on the trees of runs/cts-05 |
-| hold buffers | within 10% of standard-cell area | flow10 after the tree: 3.37% (6,548); route-05 routed: 5.30% (10,420) | `make targets` |
-| SLVT share | at most 32% of cells | flow10 after the tree: 10.65%; route-05 routed: 9.38% | `make targets` |
-| utilization at floorplan | 52% | 52.2% at the start of placement (both runs), 56.4% routed (route-05) | `make targets` |
-| die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381 um2, 1.597 | `make targets` on route-05 and the trees of cts-05 |
-| cells | about 50,000 (estimate); the limits plan 100,000 | 107,419 logic cells routed (route-05); 104,638 after flow10's tree | `make targets` |
+| setup, both modes | met at SS and FF | route-12 after one ECO round, sign-off run: func -26.1 ps at SS over 18 endpoints on the P2 path (bank tracker to port-queue candidates), met at TT and FF; shift met. Before the ECO -45.12 ps over 61 endpoints (route-11, route-12); route-05 -50.7 ps over 212 | sign-off timing checks on route-12, 7bd6283 |
+| hold, both modes | met at FF | route-12 after one ECO round: shift -2.6 ps at FF over 27 endpoints behind the `dsp_wr_data` inputs, met in every other mode and corner; route-05 -26.3 ps over 925 | sign-off timing checks on route-12, 7bd6283 |
+| clock skew per domain | at most 80 ps | route-12, routed and extracted: mclk 62.17, fclk 51.43, rclk 18.34, tclk 62.17 ps over the three trees; the trees' own estimate 36.8, 24.6, 18.2, 31.5 ps (runs/cts-05) | `make targets` on route-12's final database, 7bd6283 |
+| clock insertion per domain | at most 350 ps | route-12, routed and extracted: mclk 487.32, fclk 479.39, rclk 455.9, tclk 525.66 ps; missed by three attempts and two more, see `signoff/pending` | `make targets` on route-12's final database, 7bd6283 |
+| hold buffers | within 10% of standard-cell area | route-12 final: 5.32% (10,614) | `make targets` on route-12, 7bd6283 |
+| SLVT share | at most 32% of cells | route-12 final: 11.08% of cells, 10.55% of area | `make targets` on route-12, 7bd6283 |
+| utilization at floorplan | 52% | 52.19% at the start of placement, 56.98% in route-12's final database | `make targets` on route-12, 7bd6283 |
+| die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381.2 um2, 1.5971 | `make targets` on route-12, 7bd6283 |
+| cells | about 50,000 (estimate); the limits plan 100,000 | 109,081 logic cells in route-12's final database | `make targets` on route-12, 7bd6283 |
 | global-route overflow | none | none in any run; route-09 37.60% usage, route-07 37.78%, route-08 37.62%, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-07 to route-09 |
 | idle standard-cell power | at most 15% of full load | with the padding behind the gates: flow10's tree 13.16% (idle 3.82 mW, full 29.05 mW, placement estimate), flow7's 12.85%, flow9's 13.20%; route-06's tree, with it on the ungated trunk, 22.29% | `make idle-power` on the trees of runs/cts-05 |
 | whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-05: SIGNOFF FAIL, open slack, electrical, clocks, drc (M7.W.3); nothing newer routed | `signoff run --record` on route-05 |
@@ -112,24 +114,22 @@ Closed:
 - the hand-off views and their read-back (`make handoff`, built and read on route-05), and `doc/integration.rst`.
 
 Open (each with its figure in `signoff/pending`):
-- route-11 (runs/route-11), routed and extracted: setup -45.12 ps at SS over 61 P2 endpoints, 109 slew misses at
-  SS and 142 at FF, hold met at FF in both modes on the sign-off constraints, skew 18.3 to 62.2 ps (PASS), insertion
-  455.9 to 525.7 ps (MISS). The ECO stage's detailed route took the whole design (2.48 million violations, 45 GB)
-  and was stopped; the skew step for the P2 capture registers (`flow/useful_skew.tcl`) is in the ECO and met setup in
-  a trial on the global route only. Of the earlier global routes: Of the global routes on route-06's placement, route-07 met setup
-  (+8.35 ps) but came from a tree with fclk and tclk skew over 80 ps; route-08 and route-09, on the trees that meet
-  the skew, ended 25.45 and 11.0 ps short on the P2 loop. The hold repair on the route stalls on scan inputs, and on
-  route-09 its bound stopped the stage (RSZ-0060); the flow now catches that, not yet run;
+- route-12 (runs/route-12), after one ECO round, on the sign-off's timing checks: setup -26.1 ps at SS over 18 P2
+  endpoints and hold -2.6 ps in `shift` at FF over 27 endpoints behind the `dsp_wr_data` inputs; electrical met
+  (route-11 before the ECO had 109 slew misses at SS). The ECO's repair read +5.0 ps with the nets it changed on the
+  wire-load model; the stage now repeats its round on a fresh extraction, up to three, which has not run yet. The
+  whole sign-off run has not been repeated since route-05;
 - the P2 loop: with the corrected estimate the repair on the global route met it on flow7's tree and not on flow9's,
   where its worst endpoints were the tracker's clock-gate enable and the queues' candidates; the cause of the
-  difference is not yet traced. Replicating the bank state at the queues in the RTL is still open;
-- clock insertion: 436 to 501 ps on the trees of runs/cts-05 against 350, missed by three attempts and two more; the
-  design is not signed off for it;
-- clock skew and idle power meet their targets on the trees' own estimate (flow10: 24.6 to 36.8 ps and 13.16% idle),
-  not yet on a routed database;
+  difference is not yet traced. On route-12 the estimate's layer values hold within 6% against the extraction, and
+  the gap on the P2 paths (39.7 ps on average) lies in their nets' wire delay at equal capacitance
+  (runs/route-12/estimate-gap.txt). Replicating the bank state at the queues in the RTL is still open;
+- clock insertion: 455.9 to 525.7 ps routed and extracted on route-12 against 350, missed by three attempts and two
+  more; the design is not signed off for it;
+- clock skew meets its target routed and extracted (route-12: 18.3 to 62.2 ps), 25 to 31 ps above the trees' own
+  estimate in mclk, fclk and tclk; idle power meets it on the tree's estimate (flow10: 13.16%);
 - the double-width clock rule: with it, the clock nets above the leaves overflowed M5 and M6 in route-06's global
   route, and it was taken off (runs/route-06);
 - layout: route-05's M7.W.3 from the macro grid's via stacks; the one-column stacks are in the later runs, not yet
   routed;
-- the ECO stage (`make eco`) has not yet run to its end: its detailed route does not keep to the changed nets;
 - a zero-delay bench cannot show the crossing hazards; `tb/crossing.sh` makes one synchronizer late, outside CI.
