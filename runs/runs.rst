@@ -292,7 +292,7 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -144
      - shift FF -2.6 ps over 27 endpoints behind dsp_wr_data inputs; every other view met
      - 0
-     - 0 (router)
+     - 0 (router); sign-off drc met on 77 sampled windows
      - 109,081
      - -
 

@@ -113,8 +113,12 @@ was not started, so the function, logic, constraint-audit and project checks wer
 
    * - Check
      - Result
-   * - parasitics, corners, placement, grid, lvs, macros
-     - PASS (3, 11, 4, 7, 7 and 11 items)
+   * - parasitics, corners, placement, grid, lvs, macros, routing
+     - PASS (3, 11, 4, 7, 7, 11 and 6 items)
+   * - drc
+     - every item met on the 77 sampled windows of 384 (route-05: 30 M7.W.3 markers from the macro grid's via stacks),
+       so the one-column stacks of flow/pdn.tcl clear the rule; its pending row is removed. The deck's 52,267
+       markers in 17 rules that stock blocks break too are not judged
    * - antenna
      - N/A, the kit has no antenna rules
    * - electrical
@@ -143,3 +147,11 @@ gate passes eight balance buffers.
 ``make targets`` on ``6_final.odb`` with ``6_final.spef`` (``targets.csv``): skew mclk 62.17, fclk 51.43, rclk
 18.34, tclk 62.17 ps over the three trees, PASS; insertion 487.32, 479.39, 455.9, 525.66 ps, MISS; start utilization
 52.19%, die 36,381.2 um2, aspect 1.5971, hold buffers 5.32% (10,614) and SLVT 11.08% of cells PASS.
+
+``make idle-power`` on the final database and netlist (``idle-power.csv``): idle standard-cell power 13.46% of full
+load, PASS (idle 3.97 mW, of it 1.08 mW clock and 2.42 mW leakage), the first figure on a routed database; its pending
+row is removed.
+
+The ``clocks`` check was still in its constraint audit at landing (two one-thread sessions, started 01:29), so the
+port windows and clock slew at TT have no figure on this database, and its pending row stays as route-05 left it.
+``make scan-flush`` and ``make reset-sim`` were queued behind the power run and not awaited.

@@ -40,8 +40,8 @@ on it. Timing is at SS with 5% derates and the specification's uncertainties.
 | die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381.2 um2, 1.5971 | `make targets` on route-12, 7bd6283 |
 | cells | about 50,000 (estimate); the limits plan 100,000 | 109,081 logic cells in route-12's final database | `make targets` on route-12, 7bd6283 |
 | global-route overflow | none | none in any run; route-09 37.60% usage, route-07 37.78%, route-08 37.62%, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-07 to route-09 |
-| idle standard-cell power | at most 15% of full load | with the padding behind the gates: flow10's tree 13.16% (idle 3.82 mW, full 29.05 mW, placement estimate), flow7's 12.85%, flow9's 13.20%; route-06's tree, with it on the ungated trunk, 22.29% | `make idle-power` on the trees of runs/cts-05 |
-| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-05: SIGNOFF FAIL, open slack, electrical, clocks, drc (M7.W.3); nothing newer routed | `signoff run --record` on route-05 |
+| idle standard-cell power | at most 15% of full load | route-12 final database: 13.46% (idle 3.97 mW); flow10's tree, placement estimate: 13.16% | `make idle-power` on route-12, 7bd6283 |
+| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-12 (checks by group, not the whole run): slack open (setup -26.1 ps, hold -2.6 ps), electrical, drc, lvs, routing, parasitics and corners met, clocks not ended; route-05's whole run: SIGNOFF FAIL | `signoff run --only` on route-12; `signoff run --record` on route-05 |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
 register files as given; their views are typical only, so figures on paths into and out of them rest on that view
@@ -116,7 +116,9 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 - route-12 (runs/route-12), after one ECO round, on the sign-off's timing checks: setup -26.1 ps at SS over 18 P2
   endpoints and hold -2.6 ps in `shift` at FF over 27 endpoints behind the `dsp_wr_data` inputs; electrical met
-  (route-11 before the ECO had 109 slew misses at SS). The ECO's repair read +5.0 ps with the nets it changed on the
+  (route-11 before the ECO had 109 slew misses at SS), and drc, lvs and routing met on its final layout, the
+  macro grid's one-column via stacks clearing route-05's M7.W.3; the `clocks` check did not end before landing. The
+  ECO's repair read +5.0 ps with the nets it changed on the
   wire-load model; the stage now repeats its round on a fresh extraction, up to three, which has not run yet. The
   whole sign-off run has not been repeated since route-05;
 - the P2 loop: with the corrected estimate the repair on the global route met it on flow7's tree and not on flow9's,
@@ -127,9 +129,7 @@ Open (each with its figure in `signoff/pending`):
 - clock insertion: 455.9 to 525.7 ps routed and extracted on route-12 against 350, missed by three attempts and two
   more; the design is not signed off for it;
 - clock skew meets its target routed and extracted (route-12: 18.3 to 62.2 ps), 25 to 31 ps above the trees' own
-  estimate in mclk, fclk and tclk; idle power meets it on the tree's estimate (flow10: 13.16%);
+  estimate in mclk, fclk and tclk; idle power meets its target on route-12's final database (13.46%);
 - the double-width clock rule: with it, the clock nets above the leaves overflowed M5 and M6 in route-06's global
   route, and it was taken off (runs/route-06);
-- layout: route-05's M7.W.3 from the macro grid's via stacks; the one-column stacks are in the later runs, not yet
-  routed;
 - a zero-delay bench cannot show the crossing hazards; `tb/crossing.sh` makes one synchronizer late, outside CI.
