@@ -154,4 +154,6 @@ row is removed.
 
 The ``clocks`` check was still in its constraint audit at landing (two one-thread sessions, started 01:29), so the
 port windows and clock slew at TT have no figure on this database, and its pending row stays as route-05 left it.
-``make scan-flush`` and ``make reset-sim`` were queued behind the power run and not awaited.
+On the final netlist (``6_final.v``), ``make scan-flush`` passed: 16 of 16 chains, 15,393 scan cells, with its
+self-test failing the cut netlist's one chain as it should. ``make reset-sim`` passed (four-state reset simulation,
+RESET PASS).
