@@ -8,6 +8,28 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Hold on the tester's port paths in shift. The flow's constraints give the tester's input delays against the
+# register nearest tclk's mean arrival over both corners on the built tree (u_bank_tracker.precharge_timer[3] on
+# route-12); sign-off picks that register at each corner alone on the routed tree (u_regs.snapshot_mclk[107] at
+# FF). On route-12 the ECO read at least +5.15 ps of hold where sign-off read -2.6 ps at FF in shift, on 27
+# endpoints behind dsp_wr_data: the two references differ by 7.75 ps or more there. The ECO therefore times the
+# tester's minimum input delays 10 ps earlier. The constraints that it writes stay the routed stage's.
+set port_hold_margin 10
+set tightened 0
+set sdc [open $::env(RESULTS_DIR)/5_route.sdc]
+foreach line [split [read $sdc] \n] {
+  if {[regsub {^set_input_delay 0\.0000 (-clock \[get_clocks \{tclk\}\] -min -add_delay -reference_pin )} $line \
+      "set_input_delay -$port_hold_margin \\1" line]} {
+    eval $line
+    incr tightened
+  }
+}
+close $sdc
+if {$tightened == 0} {
+  error "eco: no minimum input delay against tclk in 5_route.sdc to time $port_hold_margin ps earlier"
+}
+utl::info FLW 916 "eco: $tightened tester input delays timed $port_hold_margin ps earlier for hold"
+
 # Extracted parasitics, one rule set for every corner. The extraction runs in an OpenROAD process of its own on
 # the database file, because extract_parasitics rewrites every wire it reads: on the stock gcd design a routed
 # database went from 5 to 5,844 DRC violations, and the ECO's detailed route then had all of them to mend
@@ -191,4 +213,5 @@ for {set round 1} {1} {incr round} {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# the routed stage's constraints, without the ECO's earlier tester delays
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
