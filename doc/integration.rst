@@ -8,8 +8,8 @@ the controller's timing engine, and the register port and the test pins on its w
 onto its top straps. Its ports, protocols and registers are specified in *Ootype-MSCH ports and registers*, and its
 design in *Ootype-MSCH specification*.
 
-The figures below come from run route-05 (flow of commit e973169) and the sign-off run on its final database. They
-will be regenerated on the final run. The block is not signed off, and what is still open is listed at the end.
+The figures below come from run route-13 (flow of commit 0e6631b) and the whole sign-off run on its final database,
+except where a section names another run. The block is not signed off, and what is still open is listed at the end.
 
 Outline and orientation
 =======================
@@ -99,38 +99,35 @@ tree must therefore reach the block's clock port earlier than its own registers 
 arrival below. The Liberty models carry the spread of the block's sinks as clock-tree arcs, which a clock-tree
 tool can balance against.
 
-.. list-table:: Clock arrival inside the block, extracted, route-05 (ps)
+.. list-table:: Clock arrival inside the block, extracted, route-13 (ps)
    :header-rows: 1
 
    * - Clock
-     - Mean arrival SS / TT / FF
-     - Model clock-tree arc, rising, SS
+     - Mean arrival at the port registers SS / TT / FF
      - Latest sink at SS
      - Skew at SS
    * - ``mclk``
-     - 338.7 / 252.2 / 207.3
-     - 259.5 to 410.7
-     - 466.1
-     - 141.2
+     - 418.5 / 319.9 / 267.1
+     - 487.0
+     - 61.9
    * - ``fclk``
-     - 338.1 / 252.6 / 208.7
-     - 259.4 to 371.2
-     - 457.4
-     - 130.5
+     - 418.8 / 317.6 / 261.9
+     - 479.4
+     - 51.3
    * - ``rclk``
-     - 338.0 / 253.3 / 207.5
-     - 274.6 to 310.1
-     - 375.6
-     - 22.9
+     - 415.2 / 320.5 / 267.9
+     - 455.8
+     - 18.3
    * - ``tclk`` (shift)
-     - 360.6 / 271.8 / 227.2
-     - not modelled
-     - 495.0
-     - 179.3
+     - 457.7 / 347.7 / 288.6
+     - 525.5
+     - 61.9
 
-The specification allows 350 ps of insertion and 80 ps of skew per domain, and the plan budgets 340 ps. The
-route-05 trees miss both (see `Open items`_), and the mean arrival moves with them, so the chip's balancing must be
-taken from the final views.
+The mean arrivals are those of the timing summary (``runs/route-13/timing-summary.txt``), the latest sink and the
+skew those of ``make targets`` over all sinks, ``tclk`` over the three trees. The specification allows 350 ps of
+insertion and 80 ps of skew per domain, and the plan budgets 340 ps. route-13's trees meet the skew and miss the
+insertion in every domain (see `Open items`_), so the chip's tree must reach the block's clock ports about 420 ps
+(SS) ahead of its own registers on the same interface, and its balancing must be taken from the final views.
 
 Port budgets
 ============
@@ -173,11 +170,11 @@ The block assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each o
 uncertainty (300 ps on ``rclk``) and 10 ps of hold uncertainty. Every output comes from a register, and no output
 depends combinationally on an input. The resets are bounded inside by one ``mclk`` period and have no hold check.
 
-In route-05 the outputs met their budgets at every corner, with at least 62.8 ps of setup and 22.3 ps of hold. On
-the input side two paths are close: the back end's inputs kept 0.8 ps of setup at SS, and ``dec_cmd_valid`` missed
-by 14.1 ps at SS into the decoder port's clock-gate enable. The ``mclk`` port registers spread up to 82.0 ps from their
-mean arrival at SS, against 55.6 ps allowed, so the back-end pins do not all see the budget alike. The file
-``runs/route-05/timing-summary.txt`` has every figure per mode, corner and clock.
+In route-13 every port met its budget at every corner. The outputs kept at least 73.9 ps of setup (``fclk`` at SS)
+and 41.0 ps of hold (shift at FF); the endpoints behind inputs kept at least 19.5 ps of setup (``fclk`` at SS) and
+6.9 ps of hold (shift at FF). The port registers spread at most 28.7 ps (``mclk``), 27.1 ps (``fclk``) and 10.7 ps
+(``rclk``) from their mean arrival at SS, against 55.6, 62.5 and 500 ps allowed. The file
+``runs/route-13/timing-summary.txt`` has every figure per mode, corner and clock.
 
 Resets
 ======
@@ -272,16 +269,17 @@ bump centres are at:
 The specification limits static drop to 3% of 0.63 V, 18.9 mV per rail. The block is one flat level and takes the
 whole limit from the bumps down, so the chip must land its bumps at these places straight onto the straps. A
 chip-level grid between bump and block, or a wider bump pitch, adds drop that this budget does not hold. Sign-off
-read 2.20% on ``VDD`` (13.9 mV, at a reorder-buffer register file) and 2.58% on ``VSS`` (16.2 mV) for route-05, with
-3 mW assumed per register file. The plan estimates about 155 mA per rail at full load.
+read 2.56% on ``VDD`` (16.1 mV, at a reorder-buffer register file of port 0) and 2.75% on ``VSS`` (17.3 mV, at
+another) for route-13, with 3 mW assumed per register file. The plan estimates about 155 mA per rail at full load.
 
 Scan
 ====
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. In route-05, chains 0
-to 14 hold 962 scan flops each and chain 15 holds 963, 15,393 in all. A lockup latch (``DLLx1``) sits wherever a
-chain passes from one clock tree to another: two in route-05, ``scan_lockup_6_0`` in chain 6 and
-``scan_lockup_15_0`` in chain 15. The scan flops have only an inverting output, so a chain's polarity depends on its
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. In route-13, chains 0
+to 14 hold 962 scan flops each and chain 15 holds 963, 15,393 in all (``make scan-flush`` on its final netlist). A
+lockup latch sits wherever a chain passes from one clock tree to another: two in route-13, ``scan_lockup_6_0`` in
+chain 6 and ``scan_lockup_15_0`` in chain 15, stitched as ``DLLx1`` and resized by the repairs to ``DLLx3`` and
+``DLLx2``. The scan flops have only an inverting output, so a chain's polarity depends on its
 length, and chain 15 inverts while the others do not. Lengths, latches and polarities change with every stitch, so the
 test program must take them from the final netlist.
 
@@ -310,9 +308,9 @@ test program must take them from the final netlist.
      - strobed by the tester; gated with ``scan_en``
      - low
 
-The tester drives every input and strobes every output half a ``tclk`` period (5 ns) from the edge. In route-05
-shift setup had 4.16 ns to spare at SS, and shift hold missed by 26.3 ps at FF on 925 endpoints, 922 of them behind
-functional input ports (see `Open items`_).
+The tester drives every input and strobes every output half a ``tclk`` period (5 ns) from the edge. In route-13
+shift setup had 4.16 ns to spare at SS, and shift hold 5.2 ps at FF (route-05 had missed it by 26.3 ps on 925
+endpoints, 922 of them behind functional input ports).
 
 Hand-off views
 ==============
@@ -392,9 +390,9 @@ Three points need care when the views are used.
 The run's timing and hold-buffer summaries are generated beside its record: ``make timing-summary RUN=route-05``
 writes ``runs/route-05/timing-summary.txt`` from the sign-off reports and the run's ``targets.csv``, and ``make
 hold-summary RUN=route-05`` writes ``runs/route-05/hold-summary.txt`` from the final, tree and global-route
-databases. route-05 has 10,420 hold buffers, 5.30% of the standard-cell area: 5,328 placed by the repair after the
-tree, 5,092 by the repair on the global route and none by an ECO. By domain, 6,844 feed ``fclk`` registers, 3,061
-``mclk``, 190 ``rclk`` and 325 registers of more than one clock.
+databases. route-13 has 10,931 hold buffers, 5.47% of the standard-cell area: 6,548 placed by the repair after the
+tree, 4,022 by the repair on the global route and 361 by the ECO (``runs/route-13/hold-summary.txt``). By domain,
+7,485 feed ``fclk`` registers, 2,989 ``mclk``, 177 ``rclk`` and 280 registers of more than one clock.
 
 Estimates
 =========
@@ -407,30 +405,18 @@ the IR drop, which take 3 mW per register file as the specification assumes.
 Open items
 ==========
 
-Nothing is signed off. These items of route-05 are open:
+Nothing is signed off. route-13's whole sign-off run gave SIGNOFF FAIL: its ``slack`` check failed only on a pending
+row that had nothing left under it (every timing item met; the row is removed), and these items are open:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - route-05
-   * - setup, ``func``
-     - -50.7 ps at SS over 212 endpoints (TNS -3.44 ns), from the bank tracker's open rows to the queues' candidate
-       registers
-   * - hold, ``shift``
-     - -26.3 ps at FF over 925 endpoints, -5.1 ps at TT, -2.4 ps at SS
-   * - hold, ``func``
-     - -3.1 ps at FF on 3 scan inputs
-   * - slew
-     - 35 pins over the 0.32 ns limit at SS
-   * - layout deck
-     - 30 markers of M7.W.3 at the macro grid's via stacks
-   * - clocks at the registers
-     - 336 ps of clock slew on one ``mclk`` branch; the ``mclk`` port registers' spread
-   * - clock trees
-     - skew over 80 ps and insertion over 350 ps in every domain, except the skew of ``rclk``
-   * - idle power
-     - 12.8% of full load, not judged because one branch's clock slew lies outside the power tables
-
-The timing ECO did not run on route-05, so its database is the routed one unchanged. The views of the final run
-replace these.
+     - route-13
+   * - clock slew at TT
+     - 80.95 ps against 60 on 3 of 15,413 clock pins, three sinks of one leaf buffer of ``gen_port[3].u_queue``'s
+       gated tree, in both modes
+   * - clock insertion
+     - 455.8 to 525.5 ps at SS against 350 in every domain, missed by three attempts
+   * - release
+     - no release is declared: the whole run has not given SIGNOFF OPEN or PASS

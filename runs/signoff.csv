@@ -7,16 +7,17 @@ msch,bench_idle_end_ns,14888
 msch,bench_idle_hit_latency_cycles,3
 msch,bench_idle_hit_port_latency_cycles,8
 msch,bench_idle_start_ns,6860
-msch,cell_area_um2,14344.7
+msch,cell_area_um2,14569.5
 msch,core_area_um2,34708.6
+msch,core_aspect,1.59707
 msch,die_area_um2,36381.2
 msch,excepted_endpoints,4032
 msch,exceptions,21
-msch,hold_slack_ns,-0.026297
+msch,hold_slack_ns,0.005185
 msch,max_delays_ns,2.361
 msch,period_ns,1.111
-msch,power_mw,99.6802
-msch,setup_slack_ns,-0.050681
+msch,power_mw,100.105
+msch,setup_slack_ns,0.011211
 msch,synth_cells,92927
-msch,timed_endpoints,67804
-msch,wire_length_um,978211
+msch,timed_endpoints,67806
+msch,wire_length_um,979539

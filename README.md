@@ -6,23 +6,21 @@ bursts, queues them per port and issues one DRAM command per 900 MHz memory-cloc
 engine, by QoS class, then page hits, then age. Write data waits in a shared write buffer and read data returns through
 a reorder buffer per port. It is built flat in ASAP7 as one level, `msch`, with 21 SRAM macros.
 
-![The routed layout of run route-12](runs/route-12/layout-small.png)
+![The routed layout of run route-13](runs/route-13/layout-small.png)
 
-The routed and filled layout of run route-12 (flow of 7bd6283) after its timing ECO: the reorder buffers' register
+The routed and filled layout of run route-13 (flow of 0e6631b) after its three ECO rounds: the reorder buffers' register
 files in a row under the initiator ports at the north edge, the write buffer's at the south edge, and the clock ports
 at mid-south and mid-north. The picture is the final database drawn by flow/picture.tcl and scaled to 550 pixels.
 
 ## Targets and results
 
 Nothing is signed off. The figures below come from the bench, from the project's own target scripts and from the
-runs in `runs/`, each named with its commit. route-05 (flow of e973169) is the latest design routed to the end and
-run through the whole sign-off. route-06 to route-10 took the fixes for route-05's misses on one placement, with four
-clock trees (runs/cts-04 and cts-05), and reached the global route and its repair. route-11 (190b00f) rebuilt
-flow10 from a clean folder to the same figures and routed it without violations; routed and extracted it misses
-setup by 45.1 ps on the P2 loop, and its ECO stage was stopped in its detailed route (runs/route-11). route-12
-(7bd6283) rebuilt flow10 again, mended the ECO's detailed route and took one ECO round to a final database and GDS,
-with the sign-off's timing and layout checks run on it (runs/route-12); the whole sign-off run has not been repeated
-on it. Timing is at SS with 5% derates and the specification's uncertainties.
+runs in `runs/`, each named with its commit. route-13 (flow of 0e6631b) is the latest design: route-12's routed
+database (flow10) taken through the ECO's three rounds to a final database and GDS, then through the whole sign-off
+run (`make signoff`) and the release run (runs/route-13). Its whole run gives SIGNOFF FAIL: every timing item is
+met, and the `slack` check failed only on a pending row that had nothing left to cover (removed since); `clocks` is
+open on 3 of 15,413 clock pins at 80.95 ps of slew at TT against 60. Timing is at SS with 5% derates and the
+specification's uncertainties.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -30,18 +28,18 @@ on it. Timing is at SS with 5% derates and the specification's uncertainties.
 | idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (8 from port acceptance) | bench `test=idle_hit`, d8c8bdf |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved to change no output (`make mutant-proof`) | CI function step, f2afd4b |
 | bench coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | CI function step, f2afd4b |
-| setup, both modes | met at SS and FF | route-12 after one ECO round, sign-off run: func -26.1 ps at SS over 18 endpoints on the P2 path (bank tracker to port-queue candidates), met at TT and FF; shift met. Before the ECO -45.12 ps over 61 endpoints (route-11, route-12); route-05 -50.7 ps over 212 | sign-off timing checks on route-12, 7bd6283 |
-| hold, both modes | met at FF | route-12 after one ECO round: shift -2.6 ps at FF over 27 endpoints behind the `dsp_wr_data` inputs, met in every other mode and corner; route-05 -26.3 ps over 925 | sign-off timing checks on route-12, 7bd6283 |
-| clock skew per domain | at most 80 ps | route-12, routed and extracted: mclk 62.17, fclk 51.43, rclk 18.34, tclk 62.17 ps over the three trees; the trees' own estimate 36.8, 24.6, 18.2, 31.5 ps (runs/cts-05) | `make targets` on route-12's final database, 7bd6283 |
-| clock insertion per domain | at most 350 ps | route-12, routed and extracted: mclk 487.32, fclk 479.39, rclk 455.9, tclk 525.66 ps; missed by three attempts and two more, see `signoff/pending` | `make targets` on route-12's final database, 7bd6283 |
-| hold buffers | within 10% of standard-cell area | route-12 final: 5.32% (10,614) | `make targets` on route-12, 7bd6283 |
-| SLVT share | at most 32% of cells | route-12 final: 11.08% of cells, 10.55% of area | `make targets` on route-12, 7bd6283 |
-| utilization at floorplan | 52% | 52.19% at the start of placement, 56.98% in route-12's final database | `make targets` on route-12, 7bd6283 |
-| die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381.2 um2, 1.5971 | `make targets` on route-12, 7bd6283 |
-| cells | about 50,000 (estimate); the limits plan 100,000 | 109,081 logic cells in route-12's final database | `make targets` on route-12, 7bd6283 |
-| global-route overflow | none | none in any run; route-09 37.60% usage, route-07 37.78%, route-08 37.62%, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-07 to route-09 |
-| idle standard-cell power | at most 15% of full load | route-12 final database: 13.46% (idle 3.97 mW); flow10's tree, placement estimate: 13.16% | `make idle-power` on route-12, 7bd6283 |
-| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-12 (checks by group, not the whole run): slack open (setup -26.1 ps, hold -2.6 ps), electrical, drc, lvs, routing, parasitics and corners met, clocks not ended; route-05's whole run: SIGNOFF FAIL | `signoff run --only` on route-12; `signoff run --record` on route-05 |
+| setup, both modes | met at SS and FF | route-13, whole sign-off run: met in every mode and corner, func SS +11.2 ps (mclk) and +19.5 ps (fclk); route-12 -26.1 ps over 18 endpoints after one ECO round; route-05 -50.7 ps over 212 | `make signoff` on route-13, 0e6631b |
+| hold, both modes | met at FF | route-13: met in every mode and corner, +5.2 ps at FF (func fclk and shift); route-12 -2.6 ps in shift at FF; route-05 -26.3 ps over 925 | `make signoff` on route-13, 0e6631b |
+| clock skew per domain | at most 80 ps | route-13, routed and extracted: mclk 61.89, fclk 51.31, rclk 18.34, tclk 61.89 ps over the three trees; the trees' own estimate 36.8, 24.6, 18.2, 31.5 ps (runs/cts-05) | `make targets` on route-13's final database, 0e6631b |
+| clock insertion per domain | at most 350 ps | route-13, routed and extracted: mclk 487.01, fclk 479.38, rclk 455.8, tclk 525.51 ps; missed by three attempts and two more, see `signoff/pending` | `make targets` on route-13's final database, 0e6631b |
+| hold buffers | within 10% of standard-cell area | route-13 final: 5.47% (10,931; 361 of them from the ECO) | `make targets`, `make hold-summary` on route-13, 0e6631b |
+| SLVT share | at most 32% of cells | route-13 final: 11.15% of cells, 10.62% of area | `make targets` on route-13, 0e6631b |
+| utilization at floorplan | 52% | 52.19% at the start of placement, 57.05% in route-13's final database | `make targets` on route-13, 0e6631b |
+| die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381.2 um2, 1.5971 | `make targets` on route-13, 0e6631b |
+| cells | about 50,000 (estimate); the limits plan 100,000 | 109,404 logic cells in route-13's final database | `make targets` on route-13, 0e6631b |
+| global-route overflow | none | none in any run; route-13's ECO rounds routed 1,188, 367 and 105 nets again without violations; route-09 37.60% usage, route-07 37.78%, route-08 37.62%, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-07 to route-09 |
+| idle standard-cell power | at most 15% of full load | route-13 final database: 13.50% (idle 3.98 mW); route-12 13.46% | `make idle-power` on route-13, 0e6631b |
+| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-13: SIGNOFF FAIL; 26 checks passed, `slack` failed on a pending row with nothing left under it (every timing item met; row removed), `clocks` open (TT clock slew on 3 pins); `--release`: SIGNOFF FAIL on the same two and on `record`, which ran before the record was written | `make signoff` and `signoff run --release` on route-13, 0e6631b |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
 register files as given; their views are typical only, so figures on paths into and out of them rest on that view
@@ -112,24 +110,30 @@ Closed:
   reset simulation, the estimate-gap measurement and the hand-off summaries, each with a bad case that it is seen
   to fail on;
 - the hand-off views and their read-back (`make handoff`, built and read on route-05), and `doc/integration.rst`.
+- on route-13's final database, in the whole sign-off run: setup and hold in both modes at SS, TT and FF (worst
+  +11.2 and +5.2 ps), electrical (worst slew 301.6 ps against 320), the port-register windows, drc on the sampled
+  windows, lvs, routing, static IR drop (2.75% worst against 3%), and idle power by the project's script (13.50%).
 
 Open (each with its figure in `signoff/pending`):
-- route-12 (runs/route-12), after one ECO round, on the sign-off's timing checks: setup -26.1 ps at SS over 18 P2
-  endpoints and hold -2.6 ps in `shift` at FF over 27 endpoints behind the `dsp_wr_data` inputs; electrical met
-  (route-11 before the ECO had 109 slew misses at SS), and drc, lvs and routing met on its final layout, the
-  macro grid's one-column via stacks clearing route-05's M7.W.3; the `clocks` check did not end before landing. The
-  ECO's repair read +5.0 ps with the nets it changed on the
-  wire-load model; the stage now repeats its round on a fresh extraction, up to three, which has not run yet. The
-  whole sign-off run has not been repeated since route-05;
-- the P2 loop: with the corrected estimate the repair on the global route met it on flow7's tree and not on flow9's,
-  where its worst endpoints were the tracker's clock-gate enable and the queues' candidates; the cause of the
-  difference is not yet traced. On route-12 the estimate's layer values hold within 6% against the extraction, and
-  the gap on the P2 paths (39.7 ps on average) lies in their nets' wire delay at equal capacitance
-  (runs/route-12/estimate-gap.txt). Replicating the bank state at the queues in the RTL is still open;
-- clock insertion: 455.9 to 525.7 ps routed and extracted on route-12 against 350, missed by three attempts and two
+- clock slew at TT (`clocks`): 80.95 ps against 60 on 3 of 15,413 clock pins, three sinks of one leaf buffer of
+  `gen_port[3].u_queue`'s gated tree (route-13). The flow's corners are SS and FF and no repair takes clock nets
+  after the tree; the fix (split the leaf or a stronger driver, in the ECO) has not been tried. Every port-register
+  window is met since route-13 (route-05 missed the `mclk` one by 26.4 ps);
+- SIGNOFF PASS and release 1.0: route-13's whole run gives SIGNOFF FAIL for the stale `slack` row, since removed,
+  and for the open `clocks` item; the whole run has not been repeated with the pending list as committed now, and
+  `make signoff` has not run from a clean checkout (a rebuild to GDS takes about 6 h with the ECO's three rounds);
+- the P2 loop meets setup after the ECO's rounds (+11.2 ps at SS on route-13), but only there: the global route's
+  repair left -11.0 ps and the routed, extracted design -45.12 ps before the ECO. On route-12 the estimate's layer
+  values hold within 6% against the extraction, and the gap on the P2 paths (39.7 ps on average) lies in their nets'
+  wire delay at equal capacitance (runs/route-12/estimate-gap.txt). Replicating the bank state at the queues in the
+  RTL is not done;
+- the ECO's hold on the tester's port paths rests on a 10 ps margin in its own session, set from route-12's measured
+  7.75 ps between the flow's and sign-off's reference registers at FF (flow/eco.tcl), not on sign-off's own
+  choice of register;
+- clock insertion: 455.8 to 525.5 ps routed and extracted on route-13 against 350, missed by three attempts and two
   more; the design is not signed off for it;
-- clock skew meets its target routed and extracted (route-12: 18.3 to 62.2 ps), 25 to 31 ps above the trees' own
-  estimate in mclk, fclk and tclk; idle power meets its target on route-12's final database (13.46%);
+- clock skew meets its target routed and extracted (route-13: 18.3 to 61.9 ps), 25 to 30 ps above the trees' own
+  estimate in mclk, fclk and tclk;
 - the double-width clock rule: with it, the clock nets above the leaves overflowed M5 and M6 in route-06's global
   route, and it was taken off (runs/route-06);
 - a zero-delay bench cannot show the crossing hazards; `tb/crossing.sh` makes one synchronizer late, outside CI.
