@@ -330,7 +330,8 @@ tool that consumes it, and a view that fails to read stops the target. The LEF r
 bad abstract (``tests/cases/handoff_abstract_bad.lef``, supply pins on M9 alone). The pin lists of the LEF, the
 three models and the netlist must agree, and ``MANIFEST`` lists every view with its size, checksum and source. The
 target runs one OpenROAD or OpenSTA session at a time on 3 threads (``HANDOFF_THREADS``), with about 2 GB at most,
-and took about half an hour on route-05. Logs go to ``build/handoff/work/``.
+and took 24 minutes on route-13. Logs go to ``build/handoff/work/``. It also checks the final database's pins
+against ``flow/pin_order.csv`` (``scripts/pin_order.py``), after the check's own bad cases.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +340,7 @@ and took about half an hour on route-05. Logs go to ``build/handoff/work/``.
      - Content
      - Made by
      - Read back
-     - route-05
+     - route-13
    * - ``msch.gds``
      - layout as streamed, with filler and decap cells
      - copy of ``6_final.gds``
@@ -359,13 +360,13 @@ and took about half an hour on route-05. Logs go to ``build/handoff/work/``.
    * - ``msch.v``
      - netlist with scan, without supply ports and physical-only cells
      - copy of ``6_final.v``
-     - OpenSTA: links as ``msch``, 107,440 instances, 3,340 ports
+     - OpenSTA: links as ``msch``, 109,425 instances, 3,340 ports
      - 14 MB
    * - ``msch_SS.spef``, ``_TT``, ``_FF``
      - parasitics as sign-off extracts them; the kit has one rule set, so the three are equal
      - copy of sign-off's ``parasitics/CORNER.spef``; a missing one stops the target
      - OpenSTA on the netlist: every net with a load annotated
-     - 196 MB each
+     - 198 MB each
    * - ``msch_func.sdc``, ``msch_shift.sdc``
      - constraints of the two modes
      - copies from ``constraints/``
@@ -382,14 +383,15 @@ Three points need care when the views are used.
   register nearest the mean clock arrival. They are meant for the block's netlist with its SPEF, as the read-back
   reads them, and not for the Liberty model.
 - With the kit's own sequential library OpenSTA passes no clock edge through a clock gate whose test enable is held
-  high, so in shift it times only the registers outside the gated trees (1,005 endpoints in the read-back, against
-  33,909 in sign-off). Sign-off times shift with a copy of that library without the clock gate's conditional arcs,
-  and a chip that times shift must do the same. The same arcs move the one input path into a clock-gate enable in
-  ``func`` by 4 ps (the model sessions read -10.0 ps at SS where sign-off reads -14.1 ps).
+  high, so in shift it times only the registers outside the gated trees (982 endpoints in route-13's read-back, against
+  33,910 in sign-off). Sign-off times shift with a copy of that library without the clock gate's conditional arcs,
+  and a chip that times shift must do the same. On route-05 the same arcs moved the one input path into a clock-gate
+  enable in ``func`` by 4 ps; on route-13 the model sessions read the sign-off run's worst slack at every corner (setup
+  +11.2, +85.2 and +120.0 ps, hold +6.6, +5.8 and +5.2 ps at SS, TT and FF).
 
-The run's timing and hold-buffer summaries are generated beside its record: ``make timing-summary RUN=route-05``
-writes ``runs/route-05/timing-summary.txt`` from the sign-off reports and the run's ``targets.csv``, and ``make
-hold-summary RUN=route-05`` writes ``runs/route-05/hold-summary.txt`` from the final, tree and global-route
+The run's timing and hold-buffer summaries are generated beside its record: ``make timing-summary RUN=route-13``
+writes ``runs/route-13/timing-summary.txt`` from the sign-off reports and the run's ``targets.csv``, and ``make
+hold-summary RUN=route-13`` writes ``runs/route-13/hold-summary.txt`` from the final, tree and global-route
 databases. route-13 has 10,931 hold buffers, 5.47% of the standard-cell area: 6,548 placed by the repair after the
 tree, 4,022 by the repair on the global route and 361 by the ECO (``runs/route-13/hold-summary.txt``). By domain,
 7,485 feed ``fclk`` registers, 2,989 ``mclk``, 177 ``rclk`` and 280 registers of more than one clock.

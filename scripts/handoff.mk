@@ -34,6 +34,9 @@ endef
 
 handoff: $(HANDOFF_VIEWS)
 	@$(HANDOFF_PYTHON) scripts/handoff/read_gds.py $(HANDOFF_DIR)/msch.gds $(HANDOFF_DIR)/msch.lef
+	@# the final database's pins against the committed pin order, after the check's own bad cases
+	$(PYTHON) scripts/pin_order.py self-test --odb $(HANDOFF_FINAL).odb
+	$(PYTHON) scripts/pin_order.py check --odb $(HANDOFF_FINAL).odb
 	$(call handoff_session,read-lef,HANDOFF_LEF=$(HANDOFF_DIR)/msch.lef HANDOFF_PINS=$(HANDOFF_WORK)/lef.pins \
 	  openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff/read_lef.tcl)
 	$(call handoff_session,read-liberty,HANDOFF_READ=liberty HANDOFF_LIBS="$(abspath $(HANDOFF_LIBS))" \

@@ -149,6 +149,10 @@ The project's own scripts beside it (``targets.csv``, ``idle-power`` rows in the
   as expected.
 - ``make reset-sim``: RESET PASS on the final netlist.
 
+With the row removed, ``signoff run signoff/msch.toml -D flow=build/flow10 -j 8 --only slack --out
+build/signoff/route13-slack`` on the same database: PASS, 39 of 39 items (SIGNOFF PARTIAL, since the other checks
+were left out). The whole run has not been repeated with the pending list as it stands now.
+
 The release run
 ===============
 
@@ -157,6 +161,19 @@ The release run
 run's figures with runs/signoff.csv before ``make signoff`` had written route-13's (setup 0.011211 ns and hold
 0.005185 ns against route-05's -0.050681 and -0.026297, and ``core_aspect`` not yet listed); the ``--record`` run
 then wrote them.
+
+Hand-off views
+==============
+
+``make handoff FLOW_WORK=build/flow10 SIGNOFF_OUT=build/signoff/msch`` (24 min, 3 threads): the sign-off run's
+checksums of the database, GDS and both SDCs matched, and the LEF read-back refused its bad case. Every view read
+back: the LEF with 3,340 signal pins and the supply pins on the M8 and M9 straps (18 and 19 M8 straps), the three
+``func`` models with 3,340 pins and 10,065 arcs each, the netlist with 109,425 instances, each corner's SPEF fully
+annotated, ``func`` at SS (setup +11.2 ps, hold +6.6 ps) and TT (+84.3, +5.8), and ``shift`` at FF (hold +7.8 ps
+over the 982 endpoints that OpenSTA times outside the gated trees). The model sessions' worst slack equals the
+sign-off run's at each corner. The pin-order step of ``make handoff`` was added after this run; its two commands
+(``scripts/pin_order.py self-test`` and ``check`` on ``6_final.odb``) were run alone on the same database: the bad
+cases failed, and the check found 3,340 pins against 3,340 rows with 0 differences.
 
 Still open
 ==========

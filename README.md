@@ -109,7 +109,8 @@ Closed:
 - the project's own scripts for the targets that sign-off does not measure (`doc/targets.rst`), the four-state
   reset simulation, the estimate-gap measurement and the hand-off summaries, each with a bad case that it is seen
   to fail on;
-- the hand-off views and their read-back (`make handoff`, built and read on route-05), and `doc/integration.rst`.
+- the hand-off views and their read-back (`make handoff`, built and read on route-13's final database), the pin-order
+  check against the final database, and `doc/integration.rst`;
 - on route-13's final database, in the whole sign-off run: setup and hold in both modes at SS, TT and FF (worst
   +11.2 and +5.2 ps), electrical (worst slew 301.6 ps against 320), the port-register windows, drc on the sampled
   windows, lvs, routing, static IR drop (2.75% worst against 3%), and idle power by the project's script (13.50%).
