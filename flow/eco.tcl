@@ -2,7 +2,22 @@
 # place and route only what changed. It writes the fill stage's database, from which the flow's final report and
 # GDS follow.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# MSCH_ECO_FROM=N resumes after round N from its saved database (5_4_eco_roundN.odb), when only what follows that
+# round has changed; the rounds repeat exactly at a fixed thread count. Unset, the ECO starts from the routed database.
+set resume [expr {[info exists ::env(MSCH_ECO_FROM)] ? $::env(MSCH_ECO_FROM) : ""}]
+if {$resume eq ""} {
+  set first_round 1
+  set start 5_route.odb
+  set start_name before
+} elseif {[string is integer -strict $resume] && $resume > 0
+          && [file exists $::env(RESULTS_DIR)/5_4_eco_round$resume.odb]} {
+  set first_round [expr {$resume + 1}]
+  set start 5_4_eco_round$resume.odb
+  set start_name round$resume
+} else {
+  error "eco: MSCH_ECO_FROM=$resume names no saved round (5_4_eco_round$resume.odb)"
+}
+load_design $start 5_route.sdc
 # The constraints as written on the balanced tree, with its port budgets. Reading the flow's constraints again
 # over them stops OpenSTA (ORD-2018 in flow6): every functional port has two input delays with reference pins.
 set_propagated_clock [all_clocks]
@@ -51,6 +66,9 @@ proc eco_timing {name odb} {
   report_wns
   report_worst_slack -min
 }
+
+# Clock slew at TT, judged once timing is met, and the move of clock pins over its bound (flow/eco_clock.tcl)
+source $::env(MSCH_ROOT)/flow/eco_clock.tcl
 
 # chains of hold buffers on the endpoints that repair_timing leaves, and skew on purpose at setup endpoints
 source $::env(MSCH_ROOT)/flow/hold_chains.tcl
@@ -110,18 +128,27 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 
 # Each round repairs on the extraction of the last routed result and routes what it changed. A round's own view
 # of the changed nets is an estimate, so the next round judges them extracted.
-set rounds 3
-set result $::env(RESULTS_DIR)/5_route.odb
-eco_timing before $result
-for {set round 1} {1} {incr round} {
+# The clock slew at TT is judged once setup and hold are met, so that the rounds before it stay as they were; a
+# round that moves clock pins repairs timing as any other. route-13's three rounds met timing; a fourth and a fifth
+# round are there for the clock pins and for what moving them costs.
+set rounds 5
+set result $::env(RESULTS_DIR)/$start
+eco_timing $start_name $result
+set result_name $start_name
+for {set round $first_round} {1} {incr round} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
+  set slow_clock_pins {}
   if {$setup >= 0 && $hold >= $::env(MSCH_ECO_HOLD_MARGIN)} {
-    utl::info FLW 911 [format "eco: setup and hold met after %d rounds" [expr {$round - 1}]]
-    break
+    set slow_clock_pins [eco_clock_slew $result_name $result]
+    if {$slow_clock_pins eq ""} {
+      utl::info FLW 911 [format "eco: setup, hold and the clock slew at TT met after %d rounds" [expr {$round - 1}]]
+      break
+    }
   }
   if {$round > $rounds} {
-    utl::warn FLW 915 [format "eco: %d rounds, setup %.2f ps and hold %.2f ps left" $rounds $setup $hold]
+    utl::warn FLW 915 [format "eco: %d rounds, setup %.2f ps, hold %.2f ps and %d clock pins over %.0f ps at TT left" \
+      $rounds $setup $hold [llength $slow_clock_pins] $clock_slew_bound]
     break
   }
 
@@ -136,6 +163,7 @@ for {set round 1} {1} {incr round} {
   # gcd stopped at once with RSZ-0074 on a net it had not changed.
   grt::have_routes
   global_route -start_incremental
+  set clock_nets [eco_clock_move $block $slow_clock_pins]
   # Slew and capacitance against extracted parasitics: on route-04, 194 pins at SS were over the 320 ps limit once
   # routed, after repair_design at global route had left none.
   repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -185,6 +213,9 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
+  foreach net $clock_nets {
+    dict set changed [$net getName] $net
+  }
   foreach net [dict values $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -207,9 +238,10 @@ for {set round 1} {1} {incr round} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  set result $::env(RESULTS_DIR)/5_4_eco_round$round.odb
+  set result_name round$round
+  set result $::env(RESULTS_DIR)/5_4_eco_$result_name.odb
   orfs_write_db $result
-  eco_timing round$round $result
+  eco_timing $result_name $result
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -90,11 +90,14 @@ route: global-route
 # goes on unchanged through ORFS's own fill step, so that the finish and sign-off need not wait for the ECO.
 MSCH_ECO ?= 1
 export MSCH_ECO
+# The ECO's rounds are kept (5_4_eco_roundN.odb): MSCH_ECO_FROM=N resumes after round N when only what follows it
+# has changed, and is no input of the stage, since the rounds repeat exactly at a fixed thread count.
 eco: route
 	$(call stamps_refresh)
 ifeq ($(MSCH_ECO),0)
 	$(call orfs_run,fill,do-6_1_fill do-6_1_fill.sdc,6_1_fill.odb,5_route.odb)
 else
+	tclsh scripts/eco_clock_self_test.tcl
 	$(call orfs_run,eco,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,6_1_fill.odb,5_route.odb)
 endif
 	$(call stamps_record,eco)

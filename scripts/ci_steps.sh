@@ -55,6 +55,7 @@ trap 'kill "$background" 2>/dev/null' INT TERM
 
 # Flow steps, after the self-test of the stamps that keep the flow's results between runs
 step flow-stamps python3 scripts/flow_stamps.py self-test
+step eco-clock tclsh scripts/eco_clock_self_test.tcl
 step macro-check make macro-check-self-test
 step global-place make global-place NUM_CORES="$flow_jobs"
 step floorplan-check make global-place-check NUM_CORES="$flow_jobs"

@@ -38,7 +38,7 @@ STAGES = [
      ["5_1_grt_route.odb", "5_1_grt_route.sdc", "5_1_grt.odb", "5_1_grt.sdc"]),
     # ORFS writes no 5_2_route.sdc: the fill step copies the global route's constraints to 5_route.sdc
     ("route", [], ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"]),
-    ("eco", ["flow/eco.tcl", "flow/useful_skew.tcl"], ["6_1_fill.odb", "6_1_fill.sdc"]),
+    ("eco", ["flow/eco.tcl", "flow/eco_clock.tcl", "flow/useful_skew.tcl"], ["6_1_fill.odb", "6_1_fill.sdc"]),
     ("final", ["flow/final_rc.tcl"], ["6_final.odb", "6_final.sdc", "6_final.v", "6_final.spef", "6_final.gds"]),
 ]
 
