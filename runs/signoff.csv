@@ -13,11 +13,11 @@ msch,core_aspect,1.59707
 msch,die_area_um2,36381.2
 msch,excepted_endpoints,4032
 msch,exceptions,21
-msch,hold_slack_ns,0.005185
+msch,hold_slack_ns,0.005187
 msch,max_delays_ns,2.361
 msch,period_ns,1.111
-msch,power_mw,100.105
-msch,setup_slack_ns,0.011211
+msch,power_mw,100.103
+msch,setup_slack_ns,0.015802
 msch,synth_cells,92927
 msch,timed_endpoints,67806
-msch,wire_length_um,979539
+msch,wire_length_um,979446
