@@ -8,7 +8,7 @@ the controller's timing engine, and the register port and the test pins on its w
 onto its top straps. Its ports, protocols and registers are specified in *Ootype-MSCH ports and registers*, and its
 design in *Ootype-MSCH specification*.
 
-The figures below come from run route-13 (flow of commit 0e6631b) and the whole sign-off run on its final database,
+The figures below come from run route-14 (flow of commit 8a32300) and the whole sign-off run on its final database,
 except where a section names another run. The block is not signed off, and what is still open is listed at the end.
 
 Outline and orientation
@@ -99,7 +99,7 @@ tree must therefore reach the block's clock port earlier than its own registers 
 arrival below. The Liberty models carry the spread of the block's sinks as clock-tree arcs, which a clock-tree
 tool can balance against.
 
-.. list-table:: Clock arrival inside the block, extracted, route-13 (ps)
+.. list-table:: Clock arrival inside the block, extracted, route-14 (ps)
    :header-rows: 1
 
    * - Clock
@@ -107,9 +107,9 @@ tool can balance against.
      - Latest sink at SS
      - Skew at SS
    * - ``mclk``
-     - 418.5 / 319.9 / 267.1
-     - 487.0
-     - 61.9
+     - 418.4 / 319.9 / 267.1
+     - 479.6
+     - 54.5
    * - ``fclk``
      - 418.8 / 317.6 / 261.9
      - 479.4
@@ -120,12 +120,12 @@ tool can balance against.
      - 18.3
    * - ``tclk`` (shift)
      - 457.7 / 347.7 / 288.6
-     - 525.5
-     - 61.9
+     - 522.4
+     - 58.8
 
-The mean arrivals are those of the timing summary (``runs/route-13/timing-summary.txt``), the latest sink and the
+The mean arrivals are those of the timing summary (``runs/route-14/timing-summary.txt``), the latest sink and the
 skew those of ``make targets`` over all sinks, ``tclk`` over the three trees. The specification allows 350 ps of
-insertion and 80 ps of skew per domain, and the plan budgets 340 ps. route-13's trees meet the skew and miss the
+insertion and 80 ps of skew per domain, and the plan budgets 340 ps. route-14's trees meet the skew and miss the
 insertion in every domain (see `Open items`_), so the chip's tree must reach the block's clock ports about 420 ps
 (SS) ahead of its own registers on the same interface, and its balancing must be taken from the final views.
 
@@ -170,11 +170,11 @@ The block assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each o
 uncertainty (300 ps on ``rclk``) and 10 ps of hold uncertainty. Every output comes from a register, and no output
 depends combinationally on an input. The resets are bounded inside by one ``mclk`` period and have no hold check.
 
-In route-13 every port met its budget at every corner. The outputs kept at least 73.9 ps of setup (``fclk`` at SS)
-and 41.0 ps of hold (shift at FF); the endpoints behind inputs kept at least 19.5 ps of setup (``fclk`` at SS) and
-6.9 ps of hold (shift at FF). The port registers spread at most 28.7 ps (``mclk``), 27.1 ps (``fclk``) and 10.7 ps
+In route-14 every port met its budget at every corner. The outputs kept at least 73.9 ps of setup (``fclk`` at SS)
+and 41.2 ps of hold (shift at FF); the endpoints behind inputs kept at least 19.5 ps of setup (``fclk`` at SS) and
+6.8 ps of hold (shift at FF). The port registers spread at most 28.8 ps (``mclk``), 27.1 ps (``fclk``) and 10.7 ps
 (``rclk``) from their mean arrival at SS, against 55.6, 62.5 and 500 ps allowed. The file
-``runs/route-13/timing-summary.txt`` has every figure per mode, corner and clock.
+``runs/route-14/timing-summary.txt`` has every figure per mode, corner and clock.
 
 Resets
 ======
@@ -270,14 +270,14 @@ The specification limits static drop to 3% of 0.63 V, 18.9 mV per rail. The bloc
 whole limit from the bumps down, so the chip must land its bumps at these places straight onto the straps. A
 chip-level grid between bump and block, or a wider bump pitch, adds drop that this budget does not hold. Sign-off
 read 2.56% on ``VDD`` (16.1 mV, at a reorder-buffer register file of port 0) and 2.75% on ``VSS`` (17.3 mV, at
-another) for route-13, with 3 mW assumed per register file. The plan estimates about 155 mA per rail at full load.
+another) for route-14, with 3 mW assumed per register file. The plan estimates about 155 mA per rail at full load.
 
 Scan
 ====
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. In route-13, chains 0
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. In route-14, chains 0
 to 14 hold 962 scan flops each and chain 15 holds 963, 15,393 in all (``make scan-flush`` on its final netlist). A
-lockup latch sits wherever a chain passes from one clock tree to another: two in route-13, ``scan_lockup_6_0`` in
+lockup latch sits wherever a chain passes from one clock tree to another: two in route-14, ``scan_lockup_6_0`` in
 chain 6 and ``scan_lockup_15_0`` in chain 15, stitched as ``DLLx1`` and resized by the repairs to ``DLLx3`` and
 ``DLLx2``. The scan flops have only an inverting output, so a chain's polarity depends on its
 length, and chain 15 inverts while the others do not. Lengths, latches and polarities change with every stitch, so the
@@ -308,7 +308,7 @@ test program must take them from the final netlist.
      - strobed by the tester; gated with ``scan_en``
      - low
 
-The tester drives every input and strobes every output half a ``tclk`` period (5 ns) from the edge. In route-13
+The tester drives every input and strobes every output half a ``tclk`` period (5 ns) from the edge. In route-14
 shift setup had 4.16 ns to spare at SS, and shift hold 5.2 ps at FF (route-05 had missed it by 26.3 ps on 925
 endpoints, 922 of them behind functional input ports).
 
@@ -330,7 +330,7 @@ tool that consumes it, and a view that fails to read stops the target. The LEF r
 bad abstract (``tests/cases/handoff_abstract_bad.lef``, supply pins on M9 alone). The pin lists of the LEF, the
 three models and the netlist must agree, and ``MANIFEST`` lists every view with its size, checksum and source. The
 target runs one OpenROAD or OpenSTA session at a time on 3 threads (``HANDOFF_THREADS``), with about 2 GB at most,
-and took 24 minutes on route-13. Logs go to ``build/handoff/work/``. It also checks the final database's pins
+and took 20 minutes on route-14 (24 on route-13). Logs go to ``build/handoff/work/``. It also checks the final database's pins
 against ``flow/pin_order.csv`` (``scripts/pin_order.py``), after the check's own bad cases.
 
 .. list-table::
@@ -340,7 +340,7 @@ against ``flow/pin_order.csv`` (``scripts/pin_order.py``), after the check's own
      - Content
      - Made by
      - Read back
-     - route-13
+     - route-14
    * - ``msch.gds``
      - layout as streamed, with filler and decap cells
      - copy of ``6_final.gds``
@@ -383,17 +383,17 @@ Three points need care when the views are used.
   register nearest the mean clock arrival. They are meant for the block's netlist with its SPEF, as the read-back
   reads them, and not for the Liberty model.
 - With the kit's own sequential library OpenSTA passes no clock edge through a clock gate whose test enable is held
-  high, so in shift it times only the registers outside the gated trees (982 endpoints in route-13's read-back, against
+  high, so in shift it times only the registers outside the gated trees (982 endpoints in route-14's read-back, against
   33,910 in sign-off). Sign-off times shift with a copy of that library without the clock gate's conditional arcs,
   and a chip that times shift must do the same. On route-05 the same arcs moved the one input path into a clock-gate
-  enable in ``func`` by 4 ps; on route-13 the model sessions read the sign-off run's worst slack at every corner (setup
-  +11.2, +85.2 and +120.0 ps, hold +6.6, +5.8 and +5.2 ps at SS, TT and FF).
+  enable in ``func`` by 4 ps; on route-14 the model sessions read the sign-off run's worst slack at every corner (setup
+  +15.8, +85.2 and +120.0 ps, hold +6.6, +5.8 and +5.2 ps at SS, TT and FF).
 
-The run's timing and hold-buffer summaries are generated beside its record: ``make timing-summary RUN=route-13``
-writes ``runs/route-13/timing-summary.txt`` from the sign-off reports and the run's ``targets.csv``, and ``make
-hold-summary RUN=route-13`` writes ``runs/route-13/hold-summary.txt`` from the final, tree and global-route
-databases. route-13 has 10,931 hold buffers, 5.47% of the standard-cell area: 6,548 placed by the repair after the
-tree, 4,022 by the repair on the global route and 361 by the ECO (``runs/route-13/hold-summary.txt``). By domain,
+The run's timing and hold-buffer summaries are generated beside its record: ``make timing-summary RUN=route-14``
+writes ``runs/route-14/timing-summary.txt`` from the sign-off reports and the run's ``targets.csv``, and ``make
+hold-summary RUN=route-14`` writes ``runs/route-14/hold-summary.txt`` from the final, tree and global-route
+databases. route-14 has 10,931 hold buffers, 5.47% of the standard-cell area: 6,548 placed by the repair after the
+tree, 4,022 by the repair on the global route and 361 by the ECO (``runs/route-14/hold-summary.txt``). By domain,
 7,485 feed ``fclk`` registers, 2,989 ``mclk``, 177 ``rclk`` and 280 registers of more than one clock.
 
 Estimates
@@ -407,18 +407,15 @@ the IR drop, which take 3 mW per register file as the specification assumes.
 Open items
 ==========
 
-Nothing is signed off. route-13's whole sign-off run gave SIGNOFF FAIL: its ``slack`` check failed only on a pending
-row that had nothing left under it (every timing item met; the row is removed), and these items are open:
+Release 1.0 is commit 1afc533 (run route-14). ``signoff run --release`` on its final database gives SIGNOFF PASS,
+with the clock slew at TT met (48.3 ps against 60). The block is not signed off for clock insertion:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - route-13
-   * - clock slew at TT
-     - 80.95 ps against 60 on 3 of 15,413 clock pins, three sinks of one leaf buffer of ``gen_port[3].u_queue``'s
-       gated tree, in both modes
+     - route-14
    * - clock insertion
-     - 455.8 to 525.5 ps at SS against 350 in every domain, missed by three attempts
-   * - release
-     - no release is declared: the whole run has not given SIGNOFF OPEN or PASS
+     - 455.8 to 522.4 ps at SS against 350 in every domain, missed by three attempts (``signoff/pending``)
+   * - clean rebuild
+     - ``make signoff`` has not run from a clean checkout; route-14 resumed the ECO after route-13's third round

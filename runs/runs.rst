@@ -305,6 +305,16 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - 0 (router); sign-off drc met on 77 sampled windows
      - 109,404
      - -
+   * - route-14
+     - 8a32300
+     - route-13's third ECO round resumed: a fourth round moved three far clock sinks (clean route), final report and GDS; whole sign-off run and release run
+     - +15.8 / +19.5 (sign-off, func SS)
+     - 0
+     - met in both modes at SS, TT and FF, +5.2 ps at FF; 10,931 hold buffers (5.47%)
+     - 0
+     - 0 (router); sign-off drc met
+     - 109,404
+     - -
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.

@@ -6,21 +6,20 @@ bursts, queues them per port and issues one DRAM command per 900 MHz memory-cloc
 engine, by QoS class, then page hits, then age. Write data waits in a shared write buffer and read data returns through
 a reorder buffer per port. It is built flat in ASAP7 as one level, `msch`, with 21 SRAM macros.
 
-![The routed layout of run route-13](runs/route-13/layout-small.png)
+![The routed layout of run route-14](runs/route-14/layout-small.png)
 
-The routed and filled layout of run route-13 (flow of 0e6631b) after its three ECO rounds: the reorder buffers' register
+The routed and filled layout of run route-14 (flow of 8a32300) after its four ECO rounds: the reorder buffers' register
 files in a row under the initiator ports at the north edge, the write buffer's at the south edge, and the clock ports
 at mid-south and mid-north. The picture is the final database drawn by flow/picture.tcl and scaled to 550 pixels.
 
 ## Targets and results
 
-Nothing is signed off. The figures below come from the bench, from the project's own target scripts and from the
-runs in `runs/`, each named with its commit. route-13 (flow of 0e6631b) is the latest design: route-12's routed
-database (flow10) taken through the ECO's three rounds to a final database and GDS, then through the whole sign-off
-run (`make signoff`) and the release run (runs/route-13). Its whole run gives SIGNOFF FAIL: every timing item is
-met, and the `slack` check failed only on a pending row that had nothing left to cover (removed since); `clocks` is
-open on 3 of 15,413 clock pins at 80.95 ps of slew at TT against 60. Timing is at SS with 5% derates and the
-specification's uncertainties.
+**Release 1.0 is commit 1afc533** (design and flow of 8a32300, run route-14, runs/route-14). On route-14's final
+database `signoff run --release` gives SIGNOFF PASS (29 checks passed), and the whole `make signoff` run gave every
+check passed but `clocks`, which failed only on a pending row with nothing left under it, since removed. The design
+is **not signed off for clock insertion** (455.8 to 522.4 ps against 350 in every domain), which three attempts
+missed and which stays in `signoff/pending`. `make signoff` has not run from a clean checkout: route-14 resumed the
+ECO after route-13's third round. Timing is at SS with 5% derates and the specification's uncertainties.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -28,18 +27,18 @@ specification's uncertainties.
 | idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (8 from port acceptance) | bench `test=idle_hit`, d8c8bdf |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved to change no output (`make mutant-proof`) | CI function step, f2afd4b |
 | bench coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | CI function step, f2afd4b |
-| setup, both modes | met at SS and FF | route-13, whole sign-off run: met in every mode and corner, func SS +11.2 ps (mclk) and +19.5 ps (fclk); route-12 -26.1 ps over 18 endpoints after one ECO round; route-05 -50.7 ps over 212 | `make signoff` on route-13, 0e6631b |
-| hold, both modes | met at FF | route-13: met in every mode and corner, +5.2 ps at FF (func fclk and shift); route-12 -2.6 ps in shift at FF; route-05 -26.3 ps over 925 | `make signoff` on route-13, 0e6631b |
-| clock skew per domain | at most 80 ps | route-13, routed and extracted: mclk 61.89, fclk 51.31, rclk 18.34, tclk 61.89 ps over the three trees; the trees' own estimate 36.8, 24.6, 18.2, 31.5 ps (runs/cts-05) | `make targets` on route-13's final database, 0e6631b |
-| clock insertion per domain | at most 350 ps | route-13, routed and extracted: mclk 487.01, fclk 479.38, rclk 455.8, tclk 525.51 ps; missed by three attempts and two more, see `signoff/pending` | `make targets` on route-13's final database, 0e6631b |
-| hold buffers | within 10% of standard-cell area | route-13 final: 5.47% (10,931; 361 of them from the ECO) | `make targets`, `make hold-summary` on route-13, 0e6631b |
-| SLVT share | at most 32% of cells | route-13 final: 11.15% of cells, 10.62% of area | `make targets` on route-13, 0e6631b |
-| utilization at floorplan | 52% | 52.19% at the start of placement, 57.05% in route-13's final database | `make targets` on route-13, 0e6631b |
-| die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381.2 um2, 1.5971 | `make targets` on route-13, 0e6631b |
-| cells | about 50,000 (estimate); the limits plan 100,000 | 109,404 logic cells in route-13's final database | `make targets` on route-13, 0e6631b |
+| setup, both modes | met at SS and FF | route-14, whole sign-off run: met in every mode and corner, func SS +15.8 ps (mclk) and +19.5 ps (fclk); route-05 -50.7 ps over 212 | `make signoff` on route-14, 8a32300 |
+| hold, both modes | met at FF | route-14: met in every mode and corner, +5.2 ps at FF; route-05 -26.3 ps over 925 | `make signoff` on route-14, 8a32300 |
+| clock skew per domain | at most 80 ps | route-14, routed and extracted: mclk 54.49, fclk 51.31, rclk 18.34, tclk 58.82 ps over the three trees | `make targets` on route-14, 8a32300 |
+| clock insertion per domain | at most 350 ps | route-14, routed and extracted: mclk 479.61, fclk 479.38, rclk 455.8, tclk 522.44 ps; missed by three attempts, not signed off, see `signoff/pending` | `make targets` on route-14, 8a32300 |
+| hold buffers | within 10% of standard-cell area | route-14 final: 5.47% (10,931; 361 of them from the ECO) | `make targets`, `make hold-summary` on route-14, 8a32300 |
+| SLVT share | at most 32% of cells | route-14 final: 11.15% of cells, 10.62% of area | `make targets` on route-14, 8a32300 |
+| utilization at floorplan | 52% | 52.19% at the start of placement, 57.05% in route-14's final database | `make targets` on route-14, 8a32300 |
+| die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381.2 um2, 1.5971 | `make targets` on route-14, 8a32300 |
+| cells | about 50,000 (estimate); the limits plan 100,000 | 109,404 logic cells in route-14's final database | `make targets` on route-14, 8a32300 |
 | global-route overflow | none | none in any run; route-13's ECO rounds routed 1,188, 367 and 105 nets again without violations; route-09 37.60% usage, route-07 37.78%, route-08 37.62%, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-07 to route-09 |
-| idle standard-cell power | at most 15% of full load | route-13 final database: 13.50% (idle 3.98 mW); route-12 13.46% | `make idle-power` on route-13, 0e6631b |
-| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-13: SIGNOFF FAIL; 26 checks passed, `slack` failed on a pending row with nothing left under it (every timing item met; row removed), `clocks` open (TT clock slew on 3 pins); `--release`: SIGNOFF FAIL on the same two and on `record`, which ran before the record was written | `make signoff` and `signoff run --release` on route-13, 0e6631b |
+| idle standard-cell power | at most 15% of full load | route-14 final database: 13.50% (idle 3.98 mW) | `make idle-power` on route-14, 8a32300 |
+| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-14: `signoff run --release` SIGNOFF PASS, 29 checks passed (1afc533); `make signoff` (8a32300) passed all but `clocks`, failed only on its stale pending row (removed); clock slew at TT 48.3 ps against 60 | `signoff run --release` and `make signoff` on route-14 |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
 register files as given; their views are typical only, so figures on paths into and out of them rest on that view
@@ -54,7 +53,7 @@ with a 10% derate and are estimates.
 | `make place` | synthesis, scan flops and scan-enable tree, floorplan with the clock cluster at the centre, pins, power grid, placement and the sixteen scan chains |
 | `make cts` | clock trees, then timing repair on the saved tree (`flow/cts_repair.tcl`) |
 | `make global-route` | global routing, then slew, setup and hold repair with the router's parasitics and an incremental route (`flow/grt_repair.tcl`) |
-| `make route`, `make eco`, `make final` | detailed routing with fill cells, a timing ECO on the routed database with extracted parasitics (`flow/eco.tcl`, passed through when timing is met; `MSCH_ECO=0` takes the routed database on unchanged), and the final report with the GDS |
+| `make route`, `make eco`, `make final` | detailed routing with fill cells, a timing ECO on the routed database with extracted parasitics, in rounds until setup, hold and the clock slew at TT are met (`flow/eco.tcl`, `flow/eco_clock.tcl`; `MSCH_ECO_FROM=N` resumes after a saved round, `MSCH_ECO=0` takes the routed database on unchanged), and the final report with the GDS |
 | `make signoff` | everything above from a clean checkout (or from the results in `FLOW_WORK`), then the whole `signoff run --record` and, beside it, `make targets`, `make idle-power`, `make scan-flush` and `make reset-sim` on the final database and netlist; hours, outside CI |
 | `make targets` | outline and utilization, hold-buffer area, SLVT share, clock skew and insertion per domain, on `ODB` and `SPEF`, into the run record `RECORD` |
 | `make idle-power` | gate-level workload run on `ODB`'s netlist (the `.v` beside it, or `NETLIST`), then idle and full-load power at SS with leakage and clock power apart |
@@ -68,8 +67,8 @@ with a 10% derate and are estimates.
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`; not run in CI) |
 
 Tools the project needs: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off),
-Yosys with `read_slang`, OpenROAD and the OpenROAD flow scripts in `$FLOW_HOME`, Verilator, Icarus Verilog, Python 3.11
-and, for `make model`, Rumur. `.ci/run` checks that they are present and installs the Debian packages it uses.
+Yosys with `read_slang`, OpenROAD and the OpenROAD flow scripts in `$FLOW_HOME`, Verilator, Icarus Verilog, Python 3.11,
+Tcl (`tclsh`) and, for `make model`, Rumur. `.ci/run` checks that they are present and installs the Debian packages it uses.
 
 ## Layout of the repository
 
@@ -109,21 +108,20 @@ Closed:
 - the project's own scripts for the targets that sign-off does not measure (`doc/targets.rst`), the four-state
   reset simulation, the estimate-gap measurement and the hand-off summaries, each with a bad case that it is seen
   to fail on;
-- the hand-off views and their read-back (`make handoff`, built and read on route-13's final database), the pin-order
+- the hand-off views and their read-back (`make handoff`, built and read on route-14's final database), the pin-order
   check against the final database, and `doc/integration.rst`;
-- on route-13's final database, in the whole sign-off run: setup and hold in both modes at SS, TT and FF (worst
+- on route-13's final database (route-14's agree), in the whole sign-off run: setup and hold in both modes at SS, TT and FF (worst
   +11.2 and +5.2 ps), electrical (worst slew 301.6 ps against 320), the port-register windows, drc on the sampled
   windows, lvs, routing, static IR drop (2.75% worst against 3%), and idle power by the project's script (13.50%).
 
+- on route-14's final database: `signoff run --release` SIGNOFF PASS (release 1.0, 1afc533), including the clock
+  slew at TT (48.3 ps against 60), fixed by the ECO's clock step that moved three far sinks of one leaf;
+  hand-off views rebuilt and read back with the pin-order check (0 differences).
+
 Open (each with its figure in `signoff/pending`):
-- clock slew at TT (`clocks`): 80.95 ps against 60 on 3 of 15,413 clock pins, three sinks of one leaf buffer of
-  `gen_port[3].u_queue`'s gated tree (route-13). The flow's corners are SS and FF and no repair takes clock nets
-  after the tree; the fix (split the leaf or a stronger driver, in the ECO) has not been tried. Every port-register
-  window is met since route-13 (route-05 missed the `mclk` one by 26.4 ps);
-- SIGNOFF PASS and release 1.0: route-13's whole run gives SIGNOFF FAIL for the stale `slack` row, since removed,
-  and for the open `clocks` item; the whole run has not been repeated with the pending list as committed now, and
-  `make signoff` has not run from a clean checkout (a rebuild to GDS takes about 6 h with the ECO's three rounds);
-- the P2 loop meets setup after the ECO's rounds (+11.2 ps at SS on route-13), but only there: the global route's
+- `make signoff` has not run from a clean checkout (a rebuild to GDS takes about 6 h with the ECO's rounds);
+  route-14 resumed the ECO after route-13's saved third round;
+- the P2 loop meets setup after the ECO's rounds (+15.8 ps at SS on route-14), but only there: the global route's
   repair left -11.0 ps and the routed, extracted design -45.12 ps before the ECO. On route-12 the estimate's layer
   values hold within 6% against the extraction, and the gap on the P2 paths (39.7 ps on average) lies in their nets'
   wire delay at equal capacitance (runs/route-12/estimate-gap.txt). Replicating the bank state at the queues in the
@@ -131,9 +129,9 @@ Open (each with its figure in `signoff/pending`):
 - the ECO's hold on the tester's port paths rests on a 10 ps margin in its own session, set from route-12's measured
   7.75 ps between the flow's and sign-off's reference registers at FF (flow/eco.tcl), not on sign-off's own
   choice of register;
-- clock insertion: 455.8 to 525.5 ps routed and extracted on route-13 against 350, missed by three attempts and two
+- clock insertion: 455.8 to 522.4 ps routed and extracted on route-14 against 350, missed by three attempts and two
   more; the design is not signed off for it;
-- clock skew meets its target routed and extracted (route-13: 18.3 to 61.9 ps), 25 to 30 ps above the trees' own
+- clock skew meets its target routed and extracted (route-14: 18.3 to 58.8 ps), 25 to 30 ps above the trees' own
   estimate in mclk, fclk and tclk;
 - the double-width clock rule: with it, the clock nets above the leaves overflowed M5 and M6 in route-06's global
   route, and it was taken off (runs/route-06);
