@@ -378,7 +378,11 @@ Three points need care when the views are used.
 - The models are written from the functional SDC with its driving cell on every input but the clocks, because
   ``write_timing_model`` counts a clock port's driving cell into every arc. Their arcs include the block's 5%
   derates and the 10% on the register files, so a chip that derates the ``msch`` instance counts them twice.
-  ``VDD`` and ``VSS`` appear in them as inputs without arcs, as OpenSTA writes them.
+  ``VDD`` and ``VSS`` appear in them as inputs without arcs, as OpenSTA writes them. Each model is written in an
+  OpenSTA session with that corner's libraries alone, since with several corners loaded the fast model takes the
+  slow corner's clock-to-output times and hides hold misses at the chip. In route-14's models the rising
+  clock-to-output arc of ``be_cmd_valid`` from ``mclk``, at the table's smallest slew and load, is 700.7 ps at SS,
+  516.6 ps at TT and 417.4 ps at FF (read from the three ``.lib`` files of ``make handoff`` on route-14).
 - The SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``), which places each port delay at the
   register nearest the mean clock arrival. They are meant for the block's netlist with its SPEF, as the read-back
   reads them, and not for the Liberty model.

@@ -77,6 +77,25 @@ as in route-13.
 
 The final database (``6_final.odb``, flow/picture.tcl, quantized to 64 colours).
 
+.. image:: clocks.png
+
+The clock nets and clock buffers of the final database, with the registers and macros (ORFS's final report,
+``final_clocks.webp.png`` of build/flow10, reduced to 1,000 pixels and 64 colours).
+
+.. image:: congestion.png
+
+ORFS's routing-congestion heat map of the final database (``final_congestion.webp.png`` of the same report, reduced
+the same way). The global route under it, unchanged since route-11 (``5_1_grt.log``), ended without overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              340780        193201           56.69%             0 /  0 /  0
+    M3              724467        362731           50.07%             0 /  0 /  0
+    M4              934348        473650           50.69%             0 /  0 /  0
+    M5              971009        323829           33.35%             0 /  0 /  0
+    M6              755502        245847           32.54%             0 /  0 /  0
+    M7              741648         80771           10.89%             0 /  0 /  0
+    Total          4467754       1680029           37.60%             0 /  0 /  0
+
 The whole sign-off run
 ======================
 
