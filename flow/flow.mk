@@ -11,9 +11,31 @@ MSCH_RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 # because the platform file sets it after the design configuration.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 
+# Threads of each stage. Placement, the tree, its repair and the routers give results that depend on the thread
+# count, so each stage runs at a fixed count: those that built route-14's database (ORD-0030 in its logs), at
+# which a rebuild from a clean folder repeats it. A count given on make's command line (FLOW_CORES_CTS=8) gives
+# another layout. NUM_CORES sets everything else: sign-off, reports and CI's global placement.
+FLOW_CORES_SYNTH ?= 6
+FLOW_CORES_FLOORPLAN ?= 6
+FLOW_CORES_PLACE ?= 6
+FLOW_CORES_CTS ?= 4
+FLOW_CORES_GLOBAL_ROUTE ?= 10
+FLOW_CORES_ROUTE ?= 12
+FLOW_CORES_ECO ?= 12
+FLOW_CORES_FINAL ?= 8
+FLOW_STAGE_CORES ?= $(NUM_CORES)
+synth: private FLOW_STAGE_CORES = $(FLOW_CORES_SYNTH)
+floorplan: private FLOW_STAGE_CORES = $(FLOW_CORES_FLOORPLAN)
+place: private FLOW_STAGE_CORES = $(FLOW_CORES_PLACE)
+cts: private FLOW_STAGE_CORES = $(FLOW_CORES_CTS)
+global-route: private FLOW_STAGE_CORES = $(FLOW_CORES_GLOBAL_ROUTE)
+route: private FLOW_STAGE_CORES = $(FLOW_CORES_ROUTE)
+eco: private FLOW_STAGE_CORES = $(FLOW_CORES_ECO)
+final: private FLOW_STAGE_CORES = $(FLOW_CORES_FINAL)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) \
-  NUM_CORES=$(NUM_CORES) MSCH_ROOT=$(CURDIR) MSCH_RTL_FILES="$(abspath $(MSCH_RTL_FILES))" \
+  NUM_CORES=$(FLOW_STAGE_CORES) MSCH_ROOT=$(CURDIR) MSCH_RTL_FILES="$(abspath $(MSCH_RTL_FILES))" \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # ORFS judges stages by date, and sees neither the hook scripts nor the SDC files as inputs. Before each stage,
