@@ -315,6 +315,16 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - 0 (router); sign-off drc met
      - 109,404
      - -
+   * - route-15
+     - 06f04e3
+     - ``make signoff`` from a clean checkout, each stage at its fixed thread count: routed database byte for byte route-14's (route-11's); in the ECO's rounds at the record
+     - -
+     - -
+     - -
+     - 0 (as route-11)
+     - 0 (router, as route-11)
+     - -
+     - -
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.

@@ -18,8 +18,8 @@ at mid-south and mid-north. The picture is the final database drawn by flow/pict
 database `signoff run --release` gives SIGNOFF PASS (29 checks passed), and the whole `make signoff` run gave every
 check passed but `clocks`, which failed only on a pending row with nothing left under it, since removed. The design
 is **not signed off for clock insertion** (455.8 to 522.4 ps against 350 in every domain), which three attempts
-missed and which stays in `signoff/pending`. `make signoff` has not run from a clean checkout: route-14 resumed the
-ECO after route-13's third round. Timing is at SS with 5% derates and the specification's uncertainties.
+missed and which stays in `signoff/pending`. `make signoff` from a clean checkout (route-15) is under way: it
+repeated route-14's routed database byte for byte and is in the ECO's rounds. Timing is at SS with 5% derates and the specification's uncertainties.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -119,8 +119,9 @@ Closed:
   hand-off views rebuilt and read back with the pin-order check (0 differences).
 
 Open (each with its figure in `signoff/pending`):
-- `make signoff` has not run from a clean checkout (a rebuild to GDS takes about 6 h with the ECO's rounds);
-  route-14 resumed the ECO after route-13's saved third round;
+- `make signoff` from a clean checkout has not ended: route-15 (06f04e3, stages at fixed thread counts) rebuilt
+  the routed database in 3 h 56 min, byte for byte route-14's, and was in the ECO's rounds when its record was
+  written (runs/route-15); route-14 itself resumed the ECO after route-13's saved third round;
 - the P2 loop meets setup after the ECO's rounds (+15.8 ps at SS on route-14), but only there: the global route's
   repair left -11.0 ps and the routed, extracted design -45.12 ps before the ECO. On route-12 the estimate's layer
   values hold within 6% against the extraction, and the gap on the P2 paths (39.7 ps on average) lies in their nets'
