@@ -54,13 +54,14 @@ and 0 violations, as route-13's round 1. It ended at about 20:27 (1 h 2 min with
 ``5_4_eco_round1.odb`` is byte for byte route-13's. Its extraction (``5_4_eco_round1.spef``) differs from
 route-13's only in the ``*DATE`` line; so does the extraction before the round. The flow's view before round 2 reads
 setup WNS -7.61 ps, as route-13's did, and round 2 routes 135 and 367 nets again, as there.
+Round 2 ended at about 21:28, and ``5_4_eco_round2.odb`` is byte for byte route-13's as well.
 
 State at the record
 ===================
 
-At 20:40 UTC the run was in round 2 of the ECO. Still to come: rounds 2 and 3 (route-13 took 61 and 49 min), round
+At 21:31 UTC the run was in round 3 of the ECO. Still to come: round 3 (route-13 took 49 min), round
 4 with the clock step (route-14: 52 min), ORFS's finish (about 12 min) and the whole sign-off run with the project's
-scripts (route-14: 1 h 33 min), so about 4 h 30 min in all. The session may end before that; any stop ends the run.
+scripts (route-14: 1 h 33 min), so about 3 h 30 min in all. The session may end before that; any stop ends the run.
 Its clone and build folder stay under /var/cache (``msch-clean``), and a later ``make signoff`` in that clone keeps
 every stage whose inputs are unchanged, by their content. If the ECO is cut off, ``MSCH_ECO_FROM=N make signoff``
 resumes after the last saved round N, as route-14 resumed after route-13's round 3.
