@@ -54,14 +54,16 @@ and 0 violations, as route-13's round 1. It ended at about 20:27 (1 h 2 min with
 ``5_4_eco_round1.odb`` is byte for byte route-13's. Its extraction (``5_4_eco_round1.spef``) differs from
 route-13's only in the ``*DATE`` line; so does the extraction before the round. The flow's view before round 2 reads
 setup WNS -7.61 ps, as route-13's did, and round 2 routes 135 and 367 nets again, as there.
-Round 2 ended at about 21:28, and ``5_4_eco_round2.odb`` is byte for byte route-13's as well.
+Round 2 ended at about 21:28, and ``5_4_eco_round2.odb`` is byte for byte route-13's as well. Round 3 routed 51
+and 105 nets again and ended at about 22:15; ``5_4_eco_round3.odb`` is byte for byte route-13's, the database from
+which route-14 resumed. The clock step then timed it at TT in the same session: 80.95 ps at worst over 15,434 pins,
+3 over 55 ps, and it moves the same three pins to the same leaves as route-14's round 4 (FLW-0918).
 
 State at the record
 ===================
 
-At 21:31 UTC the run was in round 3 of the ECO. Still to come: round 3 (route-13 took 49 min), round
-4 with the clock step (route-14: 52 min), ORFS's finish (about 12 min) and the whole sign-off run with the project's
-scripts (route-14: 1 h 33 min), so about 3 h 30 min in all. The session may end before that; any stop ends the run.
+At 22:20 UTC the run was in round 4 of the ECO. Still to come: round 4 with the clock step (route-14: 52 min), ORFS's finish (about 12 min) and the whole sign-off run with the project's
+scripts (route-14: 1 h 33 min), so about 2 h 40 min in all. The session may end before that; any stop ends the run.
 Its clone and build folder stay under /var/cache (``msch-clean``), and a later ``make signoff`` in that clone keeps
 every stage whose inputs are unchanged, by their content. If the ECO is cut off, ``MSCH_ECO_FROM=N make signoff``
 resumes after the last saved round N, as route-14 resumed after route-13's round 3.
