@@ -1,8 +1,10 @@
 // Command queue of one port. Q0 writes a burst from the command FIFO into a free entry, with a row-hit flag
 // taken from the bank's open row. An ACT in the issue register overrides the flags of its bank's entries in the
 // following cycle, which also covers an ACT granted in the cycle in which the burst entered. In P1 every entry's
-// next command is judged against the legality one cycle ahead, and the best eligible entry becomes the candidate
-// (starved first, then class, then page hit, then arrival order).
+// next command is judged against the legality one cycle ahead, and the oldest eligible entry becomes the candidate,
+// with starved entries first. We keep a port's own bursts in arrival order because its reads return, and its writes
+// are answered, in request order: a younger burst that goes first fills the reorder buffer behind the older one and
+// gains nothing. Only a PRE that would close a row with page hits of this queue waiting yields to younger entries.
 module msch_queue
   import msch_pkg::*;
 #(
@@ -111,10 +113,11 @@ module msch_queue
   logic [QUEUE_DEPTH-1:0]                  next_act;
   logic [QUEUE_DEPTH-1:0]                  next_column;
   logic [QUEUE_DEPTH-1:0]                  next_pre;
+  logic [QUEUE_DEPTH-1:0]                  closes_hit_row;
   logic [QUEUE_DEPTH-1:0]                  column_legal;
   logic [QUEUE_DEPTH-1:0]                  eligible;
   logic [QUEUE_DEPTH-1:0][NUM_BANKS-1:0]   entry_bank_select;
-  logic [3:0]                              rank [QUEUE_DEPTH];
+  logic [1:0]                              rank [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]                  wins;
   logic                                    issue_act;
 
@@ -173,7 +176,9 @@ module msch_queue
       end
 
       eligible[index] = entry_valid[index] && legal && !held && !blocked;
-      rank[index] = {entry_starved[index], entry[index].qos, next_column[index]};
+      // The hit flags are a cycle old, which can only shift the PRE by a cycle
+      closes_hit_row[index] = next_pre[index] && |(select & status.hit_banks);
+      rank[index] = {entry_starved[index], !closes_hit_row[index]};
     end
   end
 
