@@ -72,6 +72,7 @@ module msch_backend
   logic                             uses_column;
 
   // write data timing
+  logic [7:0]                       write_delay;
   logic [7:0]                       cycle_count;
   logic [WB_SLOT_BITS-1:0]          pending_slot [PENDING_DEPTH];
   logic [1:0]                       pending_port [PENDING_DEPTH];
@@ -121,7 +122,8 @@ module msch_backend
                         || issue_read || issue_write || be_rd_valid || be_rd_valid_q
                         || !pending_empty || second_pending || read_enable_q || be_wr_valid_q
                         || (sent_valid != '0) || (write_done != '0)
-                        || (write_retire_gray != write_retire_gray_next);
+                        || (write_retire_gray != write_retire_gray_next)
+                        || (mclk_config.t_wdata != write_delay);
 
   msch_clock_gate u_gate (
     .clk(clk),
@@ -155,10 +157,26 @@ module msch_backend
     end
   end
 
+  // A new t_wdata comes into force only while no WR waits for its data. Every
+  // waiting WR then has the same delay, so the due cycles keep queue order and
+  // lie at least two cycles apart, and the exact compare cannot pass one by.
+  // The bank tracker holds WRs back after a change until the queue has drained.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || (pending_empty && !issue_write)) begin
+      write_delay <= mclk_config.t_wdata;
+    end
+  end
+
   // WR queue, head due two cycles before its first data beat
   assign pending_empty = (pending_head == pending_tail);
   assign head_due = !pending_empty && !second_pending
                     && (pending_due[pending_head[PENDING_INDEX_BITS-1:0]] == cycle_count);
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_n && !pending_empty) begin
+      assert (8'(pending_due[pending_head[PENDING_INDEX_BITS-1:0]] - cycle_count) < 8'd32);
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -187,7 +205,7 @@ module msch_backend
       pending_slot[pending_tail[PENDING_INDEX_BITS-1:0]] <= issue.slot;
       pending_port[pending_tail[PENDING_INDEX_BITS-1:0]] <= issue.port;
       pending_seq[pending_tail[PENDING_INDEX_BITS-1:0]] <= issue.seq;
-      pending_due[pending_tail[PENDING_INDEX_BITS-1:0]] <= cycle_count + mclk_config.t_wdata - 8'd2;
+      pending_due[pending_tail[PENDING_INDEX_BITS-1:0]] <= cycle_count + write_delay - 8'd2;
     end
   end
 

@@ -35,6 +35,7 @@ module msch_bank_tracker
   localparam int FAW_DEPTH = 4;
   localparam int PENDING_BITS = 4;
   localparam logic [PENDING_BITS-1:0] PENDING_MAX = '1;
+  localparam logic [7:0] WRITE_HOLD_CYCLES = 8'd32;
 
   function automatic logic [TIMER_BITS-1:0] count_down(input logic [TIMER_BITS-1:0] count);
     return (count == '0) ? count : count - 1'b1;
@@ -61,6 +62,9 @@ module msch_bank_tracker
   logic [TIMER_BITS-1:0]                     act_act_timer;
   logic [FAW_DEPTH-1:0][TIMER_BITS-1:0]      faw_timer;
   logic [1:0]                                faw_pointer;
+  logic [TIMER_BITS-1:0]                     write_hold_timer;
+  logic [7:0]                                last_write_delay;
+  logic                                      write_delay_changed;
 
   logic [NUM_BANKS-1:0][LONG_TIMER_BITS-1:0] act_timer_next;
   logic [NUM_BANKS-1:0][TIMER_BITS-1:0]      column_timer_next;
@@ -95,10 +99,12 @@ module msch_bank_tracker
     timers_running = timers_running || (|write_timer);
     timers_running = timers_running || (|act_act_timer);
     timers_running = timers_running || (|faw_timer);
+    timers_running = timers_running || (|write_hold_timer);
   end
 
   // The gate sits near the clock root, so the P2 grant must stay out of this enable
-  assign gate_enable = !rst_n || activity || timers_running || refresh_due || refresh_pending || (|bank_fresh);
+  assign gate_enable = !rst_n || activity || timers_running || refresh_due || refresh_pending || (|bank_fresh)
+                       || write_delay_changed;
 
   msch_clock_gate u_clock_gate (
     .clk         (clk),
@@ -298,13 +304,35 @@ module msch_bank_tracker
     faw_following_clear_after = faw_timer[faw_pointer + 2'd1] <= 8'd2;
   end
 
+  // WR hold after a change of t_wdata. The back end takes a new t_wdata only
+  // while no WR waits for its data, so no WR is shown for 32 cycles after a
+  // change. That covers the data of a WR shown in the cycle after the change
+  // with t_wdata up to 31, and the back end's WR queue drains in that time.
+  logic write_hold_clear_next;
+  logic write_hold_clear_after;
+
+  assign write_delay_changed = cfg.t_wdata != last_write_delay;
+  assign write_hold_clear_next = !write_delay_changed && (write_hold_timer <= 8'd1);
+  assign write_hold_clear_after = !write_delay_changed && (write_hold_timer <= 8'd2);
+
+  always_ff @(posedge gclk) begin
+    last_write_delay <= cfg.t_wdata;
+    if (!rst_n) begin
+      write_hold_timer <= '0;
+    end else if (write_delay_changed) begin
+      write_hold_timer <= WRITE_HOLD_CYCLES;
+    end else begin
+      write_hold_timer <= count_down(write_hold_timer);
+    end
+  end
+
   bank_legal_t idle_next;
   bank_legal_t idle_after;
 
   always_comb begin
     idle_next.act = ~bank_open & act_clear_next & {NUM_BANKS{act_act_clear_next && faw_clear_next}};
     idle_next.rd = bank_open & column_clear_next & {NUM_BANKS{read_clear_next}};
-    idle_next.wr = bank_open & column_clear_next & {NUM_BANKS{write_clear_next}};
+    idle_next.wr = bank_open & column_clear_next & {NUM_BANKS{write_clear_next && write_hold_clear_next}};
     idle_next.pre = bank_open & precharge_clear_next;
     idle_next.refpb = ~bank_open & act_clear_next;
     idle_next.prea = &(~bank_open | precharge_clear_next);
@@ -312,7 +340,7 @@ module msch_bank_tracker
 
     idle_after.act = ~bank_open & act_clear_after & {NUM_BANKS{act_act_clear_after && faw_clear_after}};
     idle_after.rd = bank_open & column_clear_after & {NUM_BANKS{read_clear_after}};
-    idle_after.wr = bank_open & column_clear_after & {NUM_BANKS{write_clear_after}};
+    idle_after.wr = bank_open & column_clear_after & {NUM_BANKS{write_clear_after && write_hold_clear_after}};
     idle_after.pre = bank_open & precharge_clear_after;
     idle_after.refpb = ~bank_open & act_clear_after;
     idle_after.prea = &(~bank_open | precharge_clear_after);

@@ -38,7 +38,8 @@ module msch_picker
 
   typedef enum logic [2:0] {
     RECOVER_CONFIG,
-    RECOVER_WRITE,
+    RECOVER_SCAN,
+    RECOVER_SETTLE,
     RECOVER_PRECHARGE,
     RECOVER_WAIT,
     RUNNING
@@ -55,8 +56,12 @@ module msch_picker
     logic [NUM_BANKS-1:0] bank_select;
   } maintenance_t;
 
+  localparam int TIMING_FIELDS = 14;
+
   recovery_state_t recovery_state;
   logic [9:0]      recovery_count;
+  logic [3:0]      field_index;
+  logic [9:0]      field_value;
   logic            take_candidates;
   maintenance_t    maintenance;
   maintenance_t    maintenance_next;
@@ -107,22 +112,52 @@ module msch_picker
     hold.precharge = bank_fresh & (waiting_hits | just_opened);
   end
 
-  // recovery after reset
+  // Timing fields, one a cycle, for the recovery wait
+  always_comb begin
+    case (field_index)
+      4'd0: field_value = {2'b00, cfg.t_rcd};
+      4'd1: field_value = {2'b00, cfg.t_rp};
+      4'd2: field_value = {2'b00, cfg.t_ras};
+      4'd3: field_value = {2'b00, cfg.t_rrd};
+      4'd4: field_value = {2'b00, cfg.t_ccd};
+      4'd5: field_value = {2'b00, cfg.t_rtp};
+      4'd6: field_value = {2'b00, cfg.t_wrp};
+      4'd7: field_value = {2'b00, cfg.t_faw};
+      4'd8: field_value = {2'b00, cfg.t_rtw};
+      4'd9: field_value = {2'b00, cfg.t_wtr};
+      4'd10: field_value = {2'b00, cfg.t_wdata};
+      4'd11: field_value = {2'b00, cfg.t_rpab};
+      4'd12: field_value = cfg.t_rfcab;
+      default: field_value = cfg.t_rfcpb;
+    endcase
+  end
+
+  // Recovery after reset. Any command may have been shown just before the reset, so the PREA waits as long as
+  // the largest timing value in force. That also covers every rule between the commands before the reset and
+  // the first ones after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recovery_state <= RECOVER_CONFIG;
       recovery_count <= '0;
+      field_index <= '0;
       mclk_run <= 1'b0;
     end else begin
       case (recovery_state)
         RECOVER_CONFIG: begin
-          // A refresh may have started just before the reset, so wait out tRFC as well as write recovery.
           if (cfg_valid) begin
-            recovery_state <= RECOVER_WRITE;
-            recovery_count <= (cfg.t_rfcab > {2'b00, cfg.t_wrp}) ? cfg.t_rfcab : {2'b00, cfg.t_wrp};
+            recovery_state <= RECOVER_SCAN;
           end
         end
-        RECOVER_WRITE: begin
+        RECOVER_SCAN: begin
+          field_index <= field_index + 1'b1;
+          if (field_value > recovery_count) begin
+            recovery_count <= field_value;
+          end
+          if (field_index == 4'(TIMING_FIELDS - 1)) begin
+            recovery_state <= RECOVER_SETTLE;
+          end
+        end
+        RECOVER_SETTLE: begin
           recovery_count <= recovery_count - 1'b1;
           if (recovery_count <= 10'd1) begin
             recovery_state <= RECOVER_PRECHARGE;
