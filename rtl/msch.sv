@@ -269,6 +269,10 @@ module msch
   logic mclk_flush;
   logic mclk_run_fclk;
   logic mclk_drained_fclk;
+  logic mclk_drained_port;
+  logic fclk_rst_n_mclk;
+  logic fclk_released_mclk;
+  logic fclk_released_echo;
   logic fclk_up_mclk;
   logic queue_accept;
   logic pick_enable;
@@ -291,11 +295,87 @@ module msch
     .q(mclk_drained_fclk)
   );
 
-  msch_sync u_fclk_up_sync (
+  // fclk reset request toward the mclk side
+  // Every fclk reset clears fclk_released and keeps it low until mclk echoes
+  // it, so a reset of any width reaches the drain. A low echo counts only after
+  // a high one since the reset, because an echo left from an earlier request
+  // may be about to rise. If the first echo seen is low, the request is lifted
+  // until the echo rises and is then made again. The ports open once the echo
+  // has risen after the release and the mclk side reports drained.
+  typedef enum logic [2:0] {
+    DOWN_HOLD,
+    DOWN_RETRY,
+    DOWN_ARMED,
+    DOWN_RELEASE,
+    DOWN_DONE
+  } down_state_t;
+
+  down_state_t down_state;
+  down_state_t down_state_next;
+  logic fclk_released;
+
+  always_comb begin
+    down_state_next = down_state;
+    case (down_state)
+      DOWN_HOLD: begin
+        if (fclk_released_echo) begin
+          down_state_next = DOWN_ARMED;
+        end else begin
+          down_state_next = DOWN_RETRY;
+        end
+      end
+      DOWN_RETRY: begin
+        if (fclk_released_echo) begin
+          down_state_next = DOWN_ARMED;
+        end
+      end
+      DOWN_ARMED: begin
+        if (!fclk_released_echo) begin
+          down_state_next = DOWN_RELEASE;
+        end
+      end
+      DOWN_RELEASE: begin
+        if (fclk_released_echo) begin
+          down_state_next = DOWN_DONE;
+        end
+      end
+      DOWN_DONE: begin
+      end
+      default: begin
+        down_state_next = DOWN_HOLD;
+      end
+    endcase
+  end
+
+  always_ff @(posedge fclk_int) begin
+    if (!fclk_rst_n_sync) begin
+      down_state <= DOWN_HOLD;
+      fclk_released <= 1'b0;
+    end else begin
+      down_state <= down_state_next;
+      fclk_released <= (down_state_next == DOWN_RETRY) || (down_state_next == DOWN_RELEASE)
+                       || (down_state_next == DOWN_DONE);
+    end
+  end
+
+  // The synchronized reset itself stops the picker a cycle or two sooner than
+  // fclk_released can, but a short one may fall between two mclk edges.
+  msch_sync #(
+    .WIDTH(2)
+  ) u_fclk_up_sync (
     .clk(mclk_int),
-    .d(fclk_rst_n_sync),
-    .q(fclk_up_mclk)
+    .d({fclk_released, fclk_rst_n_sync}),
+    .q({fclk_released_mclk, fclk_rst_n_mclk})
   );
+
+  msch_sync u_fclk_echo_sync (
+    .clk(fclk_int),
+    .d(fclk_released_mclk),
+    .q(fclk_released_echo)
+  );
+
+  assign fclk_up_mclk = fclk_rst_n_mclk && fclk_released_mclk;
+  assign mclk_drained_port = mclk_drained_fclk && (down_state == DOWN_DONE);
 
   // Queues take bursts only while both sides agree on the FIFO pointers, which
   // they do again once a reset of either side has been drained.
@@ -562,7 +642,7 @@ module msch
       .slice_clk(slice_clk[port]),
       .config_valid(fclk_cfg_valid),
       .mclk_run(mclk_run_fclk),
-      .mclk_drained(mclk_drained_fclk),
+      .mclk_drained(mclk_drained_port),
       .port_clear(port_clear[port]),
       .cmd_valid(port_cmd_valid[port]),
       .cmd_ready(port_cmd_ready[port]),

@@ -13,7 +13,7 @@ module msch_port
   input  logic                      scan_en,
   output logic                      slice_clk,
 
-  // run state, synchronized into fclk
+  // run state, synchronized into fclk; drained only once answered after an fclk reset
   input  logic                      config_valid,
   input  logic                      mclk_run,
   input  logic                      mclk_drained,
@@ -78,7 +78,6 @@ module msch_port
   // run state
   logic                             open;
   logic                             open_next;
-  logic                             drain_seen;
   logic                             ready_to_open;
   logic                             slice_enable;
 
@@ -191,7 +190,7 @@ module msch_port
   );
 
   // run state
-  assign ready_to_open = config_valid && mclk_run && mclk_drained && drain_seen
+  assign ready_to_open = config_valid && mclk_run && mclk_drained
                          && (read_total == '0) && (write_total == '0);
   assign open_next = open ? mclk_run : ready_to_open;
   assign port_clear = !open;
@@ -201,16 +200,6 @@ module msch_port
       open <= 1'b0;
     end else begin
       open <= open_next;
-    end
-  end
-
-  // After an fclk reset the drained flag may still show its old value, so the
-  // port waits until it has seen the flag low once.
-  always_ff @(posedge slice_clk) begin
-    if (!rst_n) begin
-      drain_seen <= 1'b0;
-    end else if (!mclk_drained) begin
-      drain_seen <= 1'b1;
     end
   end
 

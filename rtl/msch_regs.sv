@@ -3,7 +3,8 @@
 // snapshot unchanged until both data domains have dropped their acknowledge
 // again, so each domain takes the whole snapshot in a single edge. A copy runs
 // after every register write and whenever a data domain reports that it lost
-// its copy in a reset.
+// its copy in a reset. The fclk copy counts as valid only while no write is
+// waiting for its copy, so the ports open with the last written values.
 module msch_regs
   import msch_pkg::*;
 (
@@ -73,7 +74,10 @@ module msch_regs
   fclk_config_t registers_fclk;
 
   logic         copy_request;
+  logic         copy_request_next;
   logic         copy_dirty;
+  logic         copy_dirty_next;
+  logic         copy_busy;
   logic         copy_needed;
   logic         copy_idle;
   logic         copy_start;
@@ -97,6 +101,7 @@ module msch_regs
   logic         fclk_capture;
   logic         fclk_loaded;
   logic         fclk_config_clock;
+  logic         fclk_copy_busy;
 
   // request and acknowledge
   assign word_address = reg_addr[15:2];
@@ -204,17 +209,20 @@ module msch_regs
   assign copy_landed = mclk_ack_synced && fclk_ack_synced;
   assign copy_pending = copy_needed || copy_request;
 
+  assign copy_request_next = copy_start || (copy_request && !copy_landed);
+  assign copy_dirty_next = write_access || (copy_dirty && !copy_start);
+
+  // Busy covers a write from its reg_ack until both data domains hold it. It is
+  // a register of its own because it crosses into fclk.
   always_ff @(posedge rclk) begin
     if (!rclk_rst_n) begin
       copy_request <= 1'b0;
       copy_dirty <= 1'b1;
+      copy_busy <= 1'b1;
     end else begin
-      if (copy_start) begin
-        copy_request <= 1'b1;
-      end else if (copy_landed) begin
-        copy_request <= 1'b0;
-      end
-      copy_dirty <= write_access || (copy_dirty && !copy_start);
+      copy_request <= copy_request_next;
+      copy_dirty <= copy_dirty_next;
+      copy_busy <= copy_request_next || copy_dirty_next;
     end
   end
 
@@ -303,7 +311,15 @@ module msch_regs
     end
   end
 
-  assign fclk_cfg_valid = fclk_loaded && fclk_rst_n;
+  // A copy taken before the reset ended may miss writes made during it, so the
+  // ports wait until the rclk side has no write left to copy.
+  msch_sync u_copy_busy_sync (
+    .clk(fclk),
+    .d(copy_busy),
+    .q(fclk_copy_busy)
+  );
+
+  assign fclk_cfg_valid = fclk_loaded && fclk_rst_n && !fclk_copy_busy;
 
   msch_clock_gate u_fclk_config_gate (
     .clk(fclk),

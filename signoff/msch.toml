@@ -138,19 +138,19 @@ reason = "Gray-coded pointers, one bit changes per step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.copy_request*", "u_regs.mclk_ack*", "u_regs.mclk_loaded*", "u_regs.fclk_ack*", "u_regs.fclk_loaded*", "u_write_buffer.release_toggle*"]
-reason = "handshake levels and toggles, held until the far side answers"
+from = ["u_regs.copy_request*", "u_regs.mclk_ack*", "u_regs.mclk_loaded*", "u_regs.fclk_ack*", "u_regs.fclk_loaded*", "u_regs.copy_busy*", "u_write_buffer.release_toggle*"]
+reason = "handshake levels and toggles, held until the far side answers; copy_busy is held from a write's acknowledge until both copies have taken it"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_picker.mclk_run", "u_backend.mclk_drained", "gen_port*.u_cmd_fifo.read_binary[3]"]
-reason = "run and drained levels, held until the fabric side has seen them; the read pointer's top bit, which synthesis shares between its binary and Gray forms"
+from = ["u_picker.mclk_run", "u_backend.mclk_drained", "fclk_released", "u_fclk_up_sync.q[1]", "gen_port*.u_cmd_fifo.read_binary[3]"]
+reason = "run and drained levels, held until the fabric side has seen them; the fclk reset request (fclk_released low), held until its echo from mclk (u_fclk_up_sync.q[1]) has been seen, and that echo; the read pointer's top bit, which synthesis shares between its binary and Gray forms"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_fclk_reset_sync.u_stage2", "u_mclk_reset_sync.u_stage2"]
 modes = ["func"]
-reason = "each domain's synchronized reset reaches the other domain only through a two-flop synchronizer (fclk up, mclk running)"
+reason = "each domain's synchronized reset reaches the other domain only through a two-flop synchronizer (fclk up, mclk running); the fclk one only stops the picker early, and fclk_released holds the request"
 
 [[crossing]]
 scheme = "qualified"
