@@ -243,6 +243,15 @@ module msch_tb;
   // picoseconds split over the two phases so that the period is exact.
   int mclk_high_ps = 555;
   int mclk_low_ps = 556;
+  real run_mclk_period_ns = 1.111;
+
+  // A test may move mclk to another period; the next phase takes it
+  function automatic void set_mclk_period(real period);
+    mclk_high_ps = $rtoi(period * 1000.0 + 0.5) / 2;
+    mclk_low_ps = $rtoi(period * 1000.0 + 0.5) - mclk_high_ps;
+    mclk_period_ns = real'(mclk_high_ps + mclk_low_ps) / 1000.0;
+    $display("%0.3f ns: mclk period %0.3f ns from mclk cycle %0d", now_ns(), mclk_period_ns, mclk_cycle);
+  endfunction
 
   initial begin
     real period;
@@ -251,6 +260,7 @@ module msch_tb;
     mclk_high_ps = int'(mclk_period_ns * 1000.0 + 0.5) / 2;
     mclk_low_ps = int'(mclk_period_ns * 1000.0 + 0.5) - mclk_high_ps;
     mclk_period_ns = real'(mclk_high_ps + mclk_low_ps) / 1000.0;
+    run_mclk_period_ns = mclk_period_ns;
     if ($test$plusargs("test=testmode")) begin
       test_mode = 1;
       test_mode_run = 1;
@@ -385,6 +395,20 @@ module msch_tb;
   always @(negedge mclk_rst_n) if (trace_commands) $display("%0.3f ns: mclk_rst_n asserted", now_ns());
   always @(posedge fclk_rst_n) fclk_in_reset = 0;
 
+  // A register write made while the ports are closed by an fclk reset is in
+  // force on both sides once they open, so its window ends there
+  int held_windows [$];
+
+  always @(posedge fclk) begin
+    if (fclk_ports_closed && fclk_rst_n && (cmd_ready[0] || cmd_ready[1] || cmd_ready[2] || cmd_ready[3])) begin
+      fclk_ports_closed = 0;
+      foreach (held_windows[index]) begin
+        if (hist_end[held_windows[index]] == NEVER) hist_end[held_windows[index]] = mclk_cycle;
+      end
+      held_windows.delete();
+    end
+  end
+
   always @(negedge rclk_rst_n) if (checks_on) reset_registers();
   always @(negedge rclk_rst_n) rclk_edges_after_reset = 0;
 
@@ -456,11 +480,14 @@ module msch_tb;
     last_write_ack_rclk = rclk_cycle;
     if (trace_commands) $display("%0.3f ns: register %h written with %h at mclk cycle %0d", now_ns(), address, data, mclk_cycle);
     if (!reg_is_rw(address)) return;
-    window = mclk_cycle + ns_to_mclk(8 * rclk_period_ns) + 4;
+    window = fclk_ports_closed ? NEVER : mclk_cycle + ns_to_mclk(8 * rclk_period_ns) + 4;
     fields_of(address, data & reg_mask(address), fields, values);
     fields_of(address, reg_shadow[address], old_fields, old_values);
     foreach (fields[index]) begin
-      if (values[index] != old_values[index]) history_push(fields[index], values[index], mclk_cycle, window);
+      if (values[index] != old_values[index]) begin
+        if (window == NEVER) held_windows.push_back(hist_field.size());
+        history_push(fields[index], values[index], mclk_cycle, window);
+      end
     end
     reg_shadow[address] = data & reg_mask(address);
   endfunction
@@ -532,6 +559,7 @@ module msch_tb;
   int traffic_rows = 4;
   int traffic_max_length = 15;
   int traffic_max_height = 3;
+  int traffic_banks = 16;
 
   function automatic int random_request(int port);
     int length;
@@ -558,7 +586,7 @@ module msch_tb;
       5: stride = 24'(65536 * random_range(1, 3) + 4096 * random_range(0, 15));
       default: stride = 24'(64 * random_range(1, 200));
     endcase
-    address = make_addr(port, traffic_row_base + random_range(0, traffic_rows - 1), random_range(0, 15), random_range(0, 63));
+    address = make_addr(port, traffic_row_base + random_range(0, traffic_rows - 1), random_range(0, traffic_banks - 1), random_range(0, 63));
     address[35:34] = 2'(random_range(0, 3));
     return plan(port, random_chance(traffic_write_percent), address, length, height, stride, random_range(0, 3),
                 random_chance(60) ? 0 : random_range(1, 4));

@@ -54,7 +54,7 @@ module msch_tb_dram
   int wr_index [$];
   logic [27:0] wr_burst [$];
   logic [6:0] wr_id [$];
-  bit wr_beat_one_due = 0;
+  longint wr_first_beat [$];
   longint rd_cycle [$];
   logic [6:0] rd_id [$];
   logic [511:0] rd_data [$];
@@ -190,6 +190,11 @@ module msch_tb_dram
       end
     end
     key = pending_key(port, burst);
+    if ((!pending_fifo.exists(key) || pending_fifo[key].size() == 0) && dropped_bursts.exists(key)) begin
+      fail($sformatf("%s (id %h) to burst %h of port %0d, of a request that fclk_rst_n discarded, %0d mclk cycles after the assertion",
+                     write ? "WR" : "RD", id, burst, port, mclk_cycle - fclk_reset_cycle));
+      return;
+    end
     if (!pending_fifo.exists(key) || pending_fifo[key].size() == 0) begin
       fail($sformatf("%s (id %h) to burst %h: port %0d has no burst waiting there", write ? "WR" : "RD", id, burst, port));
       return;
@@ -218,6 +223,7 @@ module msch_tb_dram
       wr_index.push_back(index);
       wr_burst.push_back(burst);
       wr_id.push_back(id);
+      wr_first_beat.push_back(-NEVER);
       stat_wr_checked++;
     end else begin
       rd_id_busy[id] = 1;
@@ -320,7 +326,10 @@ module msch_tb_dram
         if (act_history.size() >= 4) spacing(act_history[act_history.size() - 4], F_FAW, "tFAW", "fifth ACT");
         if (refresh_prea) fail("ACT between a refresh PREA and its REFAB");
         key = bank_row_key(bank, int'(row));
-        if (!in_grace && !pending_bank_row.exists(key))
+        if (!in_grace && !pending_bank_row.exists(key) && dropped_rows.exists(key))
+          fail($sformatf("ACT to bank %0d row %h for a request that fclk_rst_n discarded, %0d mclk cycles after the assertion",
+                         bank, row, mclk_cycle - fclk_reset_cycle));
+        else if (!in_grace && !pending_bank_row.exists(key))
           fail($sformatf("ACT to bank %0d row %h that no waiting burst needs", bank, row));
         bank_open[bank] = 1;
         bank_row[bank] = int'(row);
@@ -410,9 +419,11 @@ module msch_tb_dram
     end
   endfunction
 
-  // WR data at exactly t_wdata and t_wdata + 1 after the WR
+  // WR data at exactly t_wdata and t_wdata + 1 after the WR, with the t_wdata
+  // in force when the WR was shown. WRs on either side of a change of t_wdata
+  // may send their data out of order, so each beat is matched to the WR whose
+  // data is due in this cycle, the oldest where the change leaves a choice.
   function automatic void write_data(bit valid, logic [255:0] data, logic [31:0] strobe);
-    int rid;
     int beat;
     logic [255:0] expected;
     logic [31:0] expected_strobe;
@@ -420,53 +431,70 @@ module msch_tb_dram
     int half;
     int found;
     found = -1;
-    if (wr_beat_one_due) begin
-      found = 0;
+    half = 0;
+    foreach (wr_cycle[position]) begin
+      if (found < 0 && wr_first_beat[position] == mclk_cycle - 1) found = position;
+    end
+    if (found >= 0) begin
       half = 1;
-      if (!valid) fail($sformatf("WR data beat 1 missing (WR at cycle %0d)", wr_cycle[0]));
+      if (!valid) begin
+        fail($sformatf("WR data beat 1 missing (WR at cycle %0d, beat 0 at %0d)", wr_cycle[found], wr_first_beat[found]));
+        write_done(found);
+        found = -1;
+      end
     end else if (valid) begin
       foreach (wr_cycle[position]) begin
-        if (found < 0 && field_may_be(F_WDATA, wr_cycle[position], int'(mclk_cycle - wr_cycle[position]))) found = position;
+        if (found < 0 && wr_first_beat[position] == -NEVER
+            && field_may_be(F_WDATA, wr_cycle[position], int'(mclk_cycle - wr_cycle[position])))
+          found = position;
       end
-      if (found < 0) fail("be_wr_valid with no WR data due");
-      else if (found != 0) fail($sformatf("WR data out of order: beat 0 of the WR at cycle %0d first", wr_cycle[found]));
-      half = 0;
+      if (found < 0) fail($sformatf("be_wr_valid in cycle %0d with no WR data due", mclk_cycle));
     end
-    if (found == 0 && valid) begin
-      rid = wr_rid[0];
-      beat = 2 * wr_index[0] + half;
-      expected = write_beat_data(rid, beat);
-      expected_strobe = write_beat_strobe(rid, beat);
+    if (found >= 0) begin
+      beat = 2 * wr_index[found] + half;
+      expected = write_beat_data(wr_rid[found], beat);
+      expected_strobe = write_beat_strobe(wr_rid[found], beat);
       if (strobe != expected_strobe)
-        fail($sformatf("WR data beat %0d of burst %h: strobe %h, expected %h", half, wr_burst[0], strobe, expected_strobe));
+        fail($sformatf("WR data beat %0d of burst %h (WR at cycle %0d): strobe %h, expected %h",
+                       half, wr_burst[found], wr_cycle[found], strobe, expected_strobe));
       for (int lane = 0; lane < 32; lane++) begin
-        if (expected_strobe[lane] && data[8 * lane +: 8] != expected[8 * lane +: 8])
-          fail($sformatf("WR data beat %0d of burst %h: byte %0d is %h, expected %h", half, wr_burst[0], lane, data[8 * lane +: 8], expected[8 * lane +: 8]));
+        if (expected_strobe[lane] && data[8 * lane +: 8] != expected[8 * lane +: 8]) begin
+          fail($sformatf("WR data beat %0d of burst %h (WR at cycle %0d): byte %0d is %h, expected %h",
+                         half, wr_burst[found], wr_cycle[found], lane, data[8 * lane +: 8], expected[8 * lane +: 8]));
+          break;
+        end
       end
-      stored = dram_read(wr_burst[0]);
+      stored = dram_read(wr_burst[found]);
       for (int lane = 0; lane < 32; lane++) begin
         if (strobe[lane]) stored[256 * half + 8 * lane +: 8] = data[8 * lane +: 8];
       end
-      dram_memory[wr_burst[0]] = stored;
+      dram_memory[wr_burst[found]] = stored;
       if (half == 1) begin
-        if (!inject_now("wr_data_due")) rq_wr_data_due[wr_rid[0]]--;
-        void'(wr_cycle.pop_front());
-        void'(wr_rid.pop_front());
-        void'(wr_index.pop_front());
-        void'(wr_burst.pop_front());
-        void'(wr_id.pop_front());
-        wr_beat_one_due = 0;
+        if (!inject_now("wr_data_due")) rq_wr_data_due[wr_rid[found]]--;
+        write_done(found);
       end else begin
-        wr_beat_one_due = 1;
+        wr_first_beat[found] = mclk_cycle;
       end
-    end else if (found == 0) begin
-      wr_beat_one_due = 0;
     end
-    // a WR whose data time has passed
-    if (wr_cycle.size() > 0 && !wr_beat_one_due) begin
-      if (mclk_cycle - wr_cycle[0] >= longint'(field_high(F_WDATA, wr_cycle[0])))
-        fail($sformatf("WR data beat 0 missing (WR at cycle %0d)", wr_cycle[0]));
+
+    // WRs whose data time has passed
+    for (int position = wr_cycle.size() - 1; position >= 0; position--) begin
+      if (wr_first_beat[position] == -NEVER
+          && mclk_cycle - wr_cycle[position] >= longint'(field_high(F_WDATA, wr_cycle[position]))) begin
+        fail($sformatf("WR data beat 0 missing (WR at cycle %0d, t_wdata %0d)", wr_cycle[position],
+                       field_high(F_WDATA, wr_cycle[position])));
+        write_done(position);
+      end
     end
+  endfunction
+
+  function automatic void write_done(int position);
+    wr_cycle.delete(position);
+    wr_rid.delete(position);
+    wr_index.delete(position);
+    wr_burst.delete(position);
+    wr_id.delete(position);
+    wr_first_beat.delete(position);
   endfunction
 
   // Once a refresh may have fallen due, commands to the banks are held back
@@ -515,7 +543,7 @@ module msch_tb_dram
       wr_index.delete();
       wr_burst.delete();
       wr_id.delete();
-      wr_beat_one_due = 0;
+      wr_first_beat.delete();
       need_prea = 1;
       refresh_prea = 0;
       refresh_have_previous = 0;
@@ -602,7 +630,7 @@ module msch_tb_dram
             drain = wr_cycle[position] + longint'(field_high(F_WDATA, wr_cycle[position])) + 2;
         end
         foreach (rd_cycle[position]) begin
-          if (rd_cycle[position] + READ_LATENCY + 2 > drain) drain = rd_cycle[position] + READ_LATENCY + 2;
+          if (rd_cycle[position] + read_latency + 2 > drain) drain = rd_cycle[position] + read_latency + 2;
         end
         fclk_drain_until = drain;
         pending_purge(1);
@@ -624,17 +652,17 @@ module msch_tb_dram
       end
     end
 
-    // Read data, READ_LATENCY cycles after the RD
+    // Read data, read_latency cycles after the RD
     read_between_beats = 0;
     be_rd_valid <= 0;
     be_rd_data <= '0;
     be_rd_id <= '0;
     if (rd_cycle.size() > 0) begin
-      if (rd_cycle[0] + READ_LATENCY == mclk_cycle + 1) begin
+      if (rd_cycle[0] + read_latency == mclk_cycle + 1) begin
         be_rd_valid <= 1;
         be_rd_data <= rd_data[0][255:0];
         be_rd_id <= rd_id[0];
-      end else if (rd_cycle[0] + READ_LATENCY + 1 == mclk_cycle + 1) begin
+      end else if (rd_cycle[0] + read_latency + 1 == mclk_cycle + 1) begin
         be_rd_valid <= 1;
         be_rd_data <= rd_data[0][511:256];
         be_rd_id <= rd_id[0];

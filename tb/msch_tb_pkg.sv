@@ -428,6 +428,15 @@ package msch_tb_pkg;
   longint fclk_drain_until = 0;
   longint fclk_grace_end = 0;
   bit fclk_purge_pending = 0;
+  longint fclk_reset_cycle = 0;
+  bit fclk_ports_closed = 0;
+
+  // Bursts of requests that an fclk reset discarded, per port and burst address
+  int dropped_bursts [int];
+  bit dropped_rows [int];
+
+  // DRAM read latency in mclk cycles, fixed per test
+  int read_latency = READ_LATENCY;
 
   // Latency probes, starvation watches and the throughput record
   int probe_rids [$];
@@ -726,6 +735,13 @@ package msch_tb_pkg;
       foreach (pending_fifo[key][index]) begin
         rid = int'(pending_fifo[key][index] >> 24);
         if (!dropped_only || rq_state[rid] != RQ_DROPPED) kept.push_back(pending_fifo[key][index]);
+        else begin
+          logic [27:0] burst;
+          burst = burst_address(rid, int'(pending_fifo[key][index] & 64'hFF_FFFF));
+          if (dropped_bursts.exists(key)) dropped_bursts[key]++;
+          else dropped_bursts[key] = 1;
+          dropped_rows[bank_row_key(bank_of(burst), row_of(burst))] = 1;
+        end
       end
       pending_fifo[key] = kept;
     end
@@ -945,6 +961,8 @@ package msch_tb_pkg;
       write_complete[port] = 0;
       write_partial[port] = 0;
     end
+    fclk_reset_cycle = mclk_cycle;
+    fclk_ports_closed = 1;
     fclk_grace_end = mclk_cycle + FCLK_RESET_GRACE;
     // A synchronizer made late in the crossing run stops the picker one cycle later.
     if ($test$plusargs("late_sync")) fclk_grace_end++;

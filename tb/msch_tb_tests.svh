@@ -277,7 +277,7 @@
   task automatic reset_mclk();
     int refreshes;
     bit condition;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 60000.0;
     set_register(REG_REFRESH, refresh_value(1755, 0, 1));
     set_register(REG_TIMING_TURN, {8'd19, 8'd12, 8'd23, 8'd12});
     wait_settled();
@@ -338,14 +338,130 @@
     check_register(REG_TIMING_TURN);
     if (stat_error_reads == 0 || stat_error_writes == 0)
       fail($sformatf("the resets cut short %0d reads and %0d writes, both are needed", stat_error_reads, stat_error_writes));
-    finish_test("three mclk resets in traffic (between read beats, write beats with a command held, a short pulse with WR data due and t_rfcab below t_wrp), error answers, PREA, copy of t_refi and t_wdata");
+    reset_mclk_long_timing();
+    finish_test("three mclk resets in traffic (between read beats, write beats with a command held, a short pulse with WR data due and t_rfcab below t_wrp), error answers, PREA, copy of t_refi and t_wdata; mclk resets right after an ACT, RD, WR or REFPB whose t_ras, t_rtp, t_rfcpb, t_rrd, t_faw, t_wtr, t_rtw or t_ccd runs past the recovery");
+  endtask
+
+  // One mclk reset of two cycles right after the command that ends the
+  // first request, then the second request from the first cycle that the
+  // ports allow. The DRAM keeps its timing through the reset, so the PREA of
+  // the recovery and the commands of the second request are held to the
+  // rules of the commands shown before it.
+  task automatic mclk_reset_after(logic [2:0] op, int count, int first_port, bit first_write, logic [35:0] first_address,
+                                  int first_length, logic [23:0] first_stride, int second_port, bit second_write,
+                                  logic [35:0] second_address);
+    int seen;
+    bit condition;
+    wait_drained();
+    seen = stat_commands[op];
+    void'(plan(first_port, first_write, first_address, 0, first_length, first_stride, 0));
+    condition = 0;
+    for (int waited = 0; waited < 3000 && !condition; waited++) begin
+      @(posedge mclk);
+      #0.01;
+      condition = stat_commands[op] >= seen + count;
+    end
+    if (!condition) fail($sformatf("testbench saw no %0d commands of opcode %0d to reset after", count, op));
+    #0.3 mclk_rst_n = 0;
+    wait_mclk(2);
+    #0.3 mclk_rst_n = 1;
+    void'(plan(second_port, second_write, second_address, 0, 0, 24'd0, 0));
+    wait_reopen();
+    wait_drained();
+  endtask
+
+  // Timing values far above the recovery wait: no LPDDR5X part needs them,
+  // but the registers allow them. t_wrp and t_rfcab of 10 keep the recovery
+  // short.
+  task automatic reset_mclk_long_timing();
+    logic [31:0] column;
+    logic [31:0] turn;
+    int refreshed;
+    int refreshes;
+    set_register(REG_REFRESH, refresh_value(3510, 0, 0));
+    set_register(REG_TIMING_TURN, reg_default(REG_TIMING_TURN));
+    set_register(REG_TIMING_REF, {6'd0, 10'd126, 6'd0, 10'd10});
+    column = {8'd18, 8'd10, 8'd8, 8'd2};
+    set_register(REG_TIMING_COL, column);
+    wait_settled();
+
+    // tRAS 250: ACT of bank 3, then PREA
+    set_register(REG_TIMING_ACT, {8'd5, 8'd250, 8'd17, 8'd17});
+    wait_settled();
+    mclk_reset_after(OP_ACT, 1, 0, 0, make_addr(0, 1900, 3, 0), 0, 24'd0, 1, 0, make_addr(1, 1901, 5, 0));
+    set_register(REG_TIMING_ACT, reg_default(REG_TIMING_ACT));
+
+    // t_rtp 200: RD of bank 3, then PREA
+    set_register(REG_TIMING_COL, {8'd18, 8'd10, 8'd200, 8'd2});
+    wait_settled();
+    mclk_reset_after(OP_RD, 1, 0, 0, make_addr(0, 1902, 3, 0), 0, 24'd0, 1, 0, make_addr(1, 1903, 5, 0));
+
+    // tRRD 200: ACT, then the ACT of the second request
+    set_register(REG_TIMING_COL, column);
+    set_register(REG_TIMING_ACT, {8'd200, 8'd38, 8'd17, 8'd17});
+    wait_settled();
+    mclk_reset_after(OP_ACT, 1, 0, 0, make_addr(0, 1904, 3, 0), 0, 24'd0, 1, 0, make_addr(1, 1905, 5, 0));
+    set_register(REG_TIMING_ACT, reg_default(REG_TIMING_ACT));
+
+    // tFAW 255: four ACTs of one request, then a fifth
+    set_register(REG_TIMING_COL, {8'd255, 8'd10, 8'd8, 8'd2});
+    wait_settled();
+    mclk_reset_after(OP_ACT, 4, 0, 0, make_addr(0, 1906, 8, 0), 3, 24'h00_1000, 1, 0, make_addr(1, 1907, 5, 0));
+    set_register(REG_TIMING_COL, column);
+
+    // t_wtr 250: WR, then the RD of the second request
+    turn = reg_default(REG_TIMING_TURN);
+    turn[15:8] = 8'd250;
+    set_register(REG_TIMING_TURN, turn);
+    wait_settled();
+    mclk_reset_after(OP_WR, 1, 0, 1, make_addr(0, 1908, 3, 0), 0, 24'd0, 1, 0, make_addr(1, 1909, 5, 0));
+
+    // t_rtw 200: RD, then the WR of the second request
+    turn = reg_default(REG_TIMING_TURN);
+    turn[7:0] = 8'd200;
+    set_register(REG_TIMING_TURN, turn);
+    wait_settled();
+    mclk_reset_after(OP_RD, 1, 0, 0, make_addr(0, 1910, 3, 0), 0, 24'd0, 1, 1, make_addr(1, 1911, 5, 0));
+    set_register(REG_TIMING_TURN, reg_default(REG_TIMING_TURN));
+
+    // t_ccd 150: RD, then the RD of the second request
+    set_register(REG_TIMING_COL, {8'd18, 8'd10, 8'd8, 8'd150});
+    wait_settled();
+    mclk_reset_after(OP_RD, 1, 0, 0, make_addr(0, 1912, 3, 0), 0, 24'd0, 1, 0, make_addr(1, 1913, 5, 0));
+    set_register(REG_TIMING_COL, column);
+
+    // t_rfcpb 600 in per-bank refresh every 300 cycles: REFPB, then an ACT to its bank
+    set_register(REG_TIMING_REF, {6'd0, 10'd600, 6'd0, 10'd50});
+    set_register(REG_REFRESH, refresh_value(300, 1, 1));
+    wait_settled();
+    wait_drained();
+    refreshes = stat_commands[OP_REFPB];
+    while (stat_commands[OP_REFPB] == refreshes) begin
+      @(posedge mclk);
+      #0.01;
+    end
+    refreshed = 0;
+    for (int bank = 1; bank < 16; bank++) if (u_dram.t_refpb[bank] > u_dram.t_refpb[refreshed]) refreshed = bank;
+    #0.3 mclk_rst_n = 0;
+    wait_mclk(2);
+    #0.3 mclk_rst_n = 1;
+    void'(plan(1, 0, make_addr(1, 1915, refreshed, 0), 0, 0, 24'd0, 0));
+    wait_reopen();
+    wait_drained();
+
+    set_register(REG_REFRESH, refresh_value(3510, 1, 0));
+    wait_settled();
+    set_register(REG_TIMING_COL, reg_default(REG_TIMING_COL));
+    set_register(REG_TIMING_REF, reg_default(REG_TIMING_REF));
+    set_register(REG_REFRESH, reg_default(REG_REFRESH));
+    wait_settled();
   endtask
 
   task automatic reset_fclk();
     int refreshes;
     bit condition;
     int race_reads [PORTS];
-    watchdog_ns = 30000.0;
+    watchdog_ns = 90000.0;
     set_register(REG_REFRESH, refresh_value(1000, 0, 1));
     wait_settled();
     traffic_on = 1;
@@ -400,7 +516,107 @@
     #0.7 fclk_rst_n = 1;
     wait_mclk(800);
     wait_drained();
-    finish_test("three fclk resets (in traffic with WR data due, in traffic between read beats, idle 50 ps before an fclk edge with a read just queued on each port), WR data and refresh through the reset, drain before ready");
+
+    reset_fclk_register_write('{23});
+    reset_fclk_register_write('{20, 26});
+    set_register(REG_TIMING_ACT, reg_default(REG_TIMING_ACT));
+    wait_settled();
+    reset_fclk_short_pulses();
+    finish_test("three fclk resets (in traffic with WR data due, in traffic between read beats, idle 50 ps before an fclk edge with a read just queued on each port), WR data and refresh through the reset, drain before ready; t_rcd written once and twice during an fclk reset; pulses of 1 to 625 ps in traffic at an mclk of 533 MHz, idle at 200 and 625 MHz");
+  endtask
+
+  function automatic logic [31:0] act_with_rcd(int rcd);
+    logic [31:0] value;
+    value = reg_default(REG_TIMING_ACT);
+    value[7:0] = 8'(rcd);
+    return value;
+  endfunction
+
+  // t_rcd written while fclk_rst_n is asserted, more than 100 ns before the
+  // release, and a read to a closed bank presented from the first cycle
+  // after it. Its ACT and RD must keep the last t_rcd written.
+  task automatic reset_fclk_register_write(int values [$]);
+    set_register(REG_TIMING_ACT, act_with_rcd(14));
+    wait_settled();
+    wait_drained();
+    @(posedge fclk);
+    #0.3 fclk_rst_n = 0;
+    wait_mclk(20);
+    foreach (values[index]) set_register(REG_TIMING_ACT, act_with_rcd(values[index]));
+    #120;
+    @(posedge fclk);
+    #0.4 fclk_rst_n = 1;
+    void'(plan(0, 0, make_addr(0, 1800 + values.size(), 9, 0), 0, 0, 24'd0, 0));
+    wait_drained();
+  endtask
+
+  // Every port must raise P_cmd_ready again after a reset of fclk
+  task automatic wait_ports_open(real limit_ns, string what);
+    bit seen [PORTS];
+    real start;
+    start = now_ns();
+    seen = '{default: 0};
+    while (!(seen[0] && seen[1] && seen[2] && seen[3])) begin
+      @(posedge fclk);
+      for (int port = 0; port < PORTS; port++) if (cmd_ready[port]) seen[port] = 1;
+      if (now_ns() - start > limit_ns) begin
+        fail($sformatf("ports%s%s%s%s still closed %0.0f ns after %s", seen[0] ? "" : " dec", seen[1] ? "" : " dsp",
+                       seen[2] ? "" : " gpu", seen[3] ? "" : " cpu", now_ns() - start, what));
+        return;
+      end
+    end
+    $display("ports open %0.0f ns after %s", now_ns() - start, what);
+  endtask
+
+  task automatic fclk_pulse(int width_ps);
+    fclk_rst_n = 0;
+    #(real'(width_ps) / 1000.0);
+    fclk_rst_n = 1;
+  endtask
+
+  // Pulses of fclk_rst_n shorter than an fclk cycle with mclk slower than
+  // fclk: in traffic at 533 MHz (or +slow_mclk_ns), with random width and
+  // phase, then on idle ports at 200 MHz and just after an mclk edge at
+  // 625 MHz. The DRAM model fails any RD or WR of a discarded request later
+  // than 4 mclk cycles after the assertion.
+  task automatic reset_fclk_short_pulses();
+    real slow;
+    int width;
+    if (!$value$plusargs("slow_mclk_ns=%f", slow)) slow = 1.875;
+    set_mclk_period(slow);
+    traffic_rows = 4;
+    traffic_max_length = 15;
+    traffic_max_height = 3;
+    traffic_write_percent = 50;
+    traffic_on = 1;
+    for (int pulse = 0; pulse < 12; pulse++) begin
+      wait_mclk(random_range(150, 400));
+      @(posedge fclk);
+      #(real'(random_range(0, 1249)) / 1000.0);
+      width = random_range(1, 625);
+      fclk_pulse(width);
+      wait_ports_open(3000.0, $sformatf("a %0d ps fclk_rst_n pulse in traffic at an mclk period of %0.3f ns", width, mclk_period_ns));
+    end
+    traffic_on = 0;
+    wait_drained();
+
+    set_mclk_period(5.0);
+    for (int phase = 0; phase < 8; phase++) begin
+      wait_mclk(20);
+      #(0.6 * phase);
+      fclk_pulse(300);
+      wait_ports_open(3000.0, $sformatf("a 300 ps fclk_rst_n pulse %0.1f ns after an mclk edge at 200 MHz", 0.6 * phase));
+    end
+    set_mclk_period(1.6);
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_mclk(20);
+      #(0.02 + 0.16 * phase);
+      fclk_pulse(50);
+      wait_ports_open(3000.0, $sformatf("a 50 ps fclk_rst_n pulse %0.2f ns after an mclk edge at 625 MHz", 0.02 + 0.16 * phase));
+    end
+    set_mclk_period(run_mclk_period_ns);
+    for (int port = 0; port < PORTS; port++) void'(plan(port, 0, make_addr(port, 1810, 4 * port + 2, 0), 3, 0, 24'd0, 0));
+    wait_drained();
   endtask
 
   task automatic reset_rclk();
@@ -430,14 +646,45 @@
     if (stat_refresh == refreshes) fail("no refresh after the rclk resets");
     traffic_on = 0;
     wait_drained();
-    finish_test("four rclk resets 0 to 3 mclk cycles after a register write, traffic running, defaults read back and in force, a read held through the reset");
+    reset_rclk_write_data();
+    finish_test("four rclk resets 0 to 3 mclk cycles after a register write, traffic running, defaults read back and in force, a read held through the reset; an rclk reset with WRs waiting for their data at t_wdata 31");
+  endtask
+
+  // Write streams on every port over six banks with t_wdata 31, then an rclk
+  // reset of three cycles while at least two WRs wait for their data. The
+  // copy of the defaults brings t_wdata back to 10 under the waiting WRs.
+  task automatic reset_rclk_write_data();
+    bit condition;
+    set_register(REG_TIMING_TURN, {8'd19, 8'd31, 8'd23, 8'd12});
+    wait_settled();
+    check_register(REG_STATUS);
+    traffic_write_percent = 100;
+    traffic_max_length = 15;
+    traffic_max_height = 0;
+    traffic_banks = 6;
+    traffic_on = 1;
+    wait_mclk(400);
+    condition = 0;
+    for (int waited = 0; waited < 4000 && !condition; waited++) begin
+      @(posedge mclk);
+      #0.01;
+      condition = u_dram.wr_cycle.size() >= 2;
+    end
+    if (!condition) fail("testbench found no two WRs waiting for their data to reset in");
+    #0.3 rclk_rst_n = 0;
+    #(3.0 * rclk_period_ns) rclk_rst_n = 1;
+    wait_mclk(1500);
+    traffic_on = 0;
+    wait_drained();
+    check_register(REG_TIMING_TURN);
+    traffic_banks = 16;
   endtask
 
   // Starvation: a class-3 page-hit stream against a class-0 miss to its bank,
   // and a starved write that read-to-write turnaround would hold off
   task automatic test_starve();
     int rid;
-    watchdog_ns = 20000.0;
+    watchdog_ns = 40000.0;
     set_register(REG_REFRESH, refresh_value(800, 0, 1));
     set_register(REG_STARVE, {8'd4, 8'd32, 8'd8, 8'd16});
     wait_settled();
@@ -464,8 +711,55 @@
     test_page_streams();
     test_page_entries();
     test_tie_order();
-    finish_test("class-0 read behind a class-3 page-hit stream to its bank, class-0 write behind class-3 reads of eight banks, starvation bound and refresh spacing; page-hit streams of every port to four banks each under the closed-page policy keep their rows open, and so does a single hit in each queue entry of every port; equal page hits of the four ports issue oldest first");
+    test_mixed_class_hits(24, 8);
+    test_mixed_class_hits(80, 8);
+    finish_test("class-0 read behind a class-3 page-hit stream to its bank, class-0 write behind class-3 reads of eight banks, starvation bound and refresh spacing; page-hit streams of every port to four banks each under the closed-page policy keep their rows open, and so does a single hit in each queue entry of every port; equal page hits of the four ports issue oldest first; page hits of two ports with classes alternating within each port at one RD every two cycles, read latency 24 and 80");
   endtask
+
+  // Page-hit reads of dec and dsp, each in an open row of its own bank, in
+  // requests of 64 bursts (8 lines of 8 at stride 0) with four outstanding.
+  // dec's requests alternate between classes 1 and 3 and dsp's between 3
+  // and 1, and read data returns in order at a fixed latency. Every window
+  // of 100 RDs must take at most 200 cycles. A port whose later class-3
+  // request overtakes its own class-1 request fills its reorder buffer
+  // behind the older burst, which costs cycles once the latency reaches
+  // about 60.
+  task automatic test_mixed_class_hits(int latency, int count);
+    int requests [2];
+    int worst;
+    default_registers();
+    set_register(REG_REFRESH, refresh_value(3510, 0, 0));
+    wait_settled();
+    read_latency = latency;
+    void'(plan(0, 0, make_addr(0, 1700, 2, 0), 0, 0, 24'd0, 0));
+    void'(plan(1, 0, make_addr(1, 1701, 6, 0), 0, 0, 24'd0, 0));
+    wait_drained();
+
+    throughput_time.delete();
+    throughput_ok.delete();
+    throughput_active = 1;
+    requests = '{0, 0};
+    while (requests[0] < count || requests[1] < count) begin
+      @(posedge fclk);
+      for (int port = 0; port < 2; port++) begin
+        if (requests[port] < count && plan_queue[port].size() + outstanding_reads[port].size() < 4) begin
+          void'(plan(port, 0, make_addr(port, 1700 + port, 2 + 4 * port, 0), 7, 7, 24'd0, (requests[port] + port) % 2 == 0 ? 1 : 3));
+          requests[port]++;
+        end
+      end
+    end
+    wait_drained();
+    throughput_active = 0;
+    worst = throughput_figure();
+    if (worst < 0) fail("testbench: no window of 100 page-hit RDs from dec and dsp");
+    if (worst > 200)
+      fail($sformatf("page hits of dec and dsp with classes alternating within each port, read latency %0d: a window of 100 RDs took %0d mclk cycles, at most 200 allowed",
+                     latency, worst));
+    read_latency = READ_LATENCY;
+    set_register(REG_REFRESH, reg_default(REG_REFRESH));
+    wait_settled();
+  endtask
+
 
   // Closed-page policy: every port streams page hits to four banks of its
   // own, and each bank keeps its row open until the last RD of its stream
