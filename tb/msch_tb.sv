@@ -333,7 +333,7 @@ module msch_tb;
   int reg_waited = 0;
   bit reg_hold_in_reset = 0;
   int rclk_edges_after_reset = 0;
-  longint last_write_ack_rclk = -NEVER;
+  real last_write_ack_ns = 0.0;
   longint rclk_copy_until = -NEVER;
 
   always @(posedge rclk) begin
@@ -477,10 +477,11 @@ module msch_tb;
     int old_fields [$];
     int old_values [$];
     longint window;
-    last_write_ack_rclk = rclk_cycle;
+    last_write_ack_ns = now_ns();
     if (trace_commands) $display("%0.3f ns: register %h written with %h at mclk cycle %0d", now_ns(), address, data, mclk_cycle);
     if (!reg_is_rw(address)) return;
-    window = fclk_ports_closed ? NEVER : mclk_cycle + ns_to_mclk(8 * rclk_period_ns) + 4;
+    // reg_ack rose one rclk edge before the testbench sees it
+    window = fclk_ports_closed ? NEVER : mclk_cycle + ns_to_mclk(copy_bound_ns(5) - rclk_period_ns) + 4;
     fields_of(address, data & reg_mask(address), fields, values);
     fields_of(address, reg_shadow[address], old_fields, old_values);
     foreach (fields[index]) begin
@@ -492,13 +493,32 @@ module msch_tb;
     reg_shadow[address] = data & reg_mask(address);
   endfunction
 
+  // Time after a write's reg_ack by which its copy is in force (5 rclk
+  // cycles) or copy_pending is low (8), plus 9 cycles of the slower data clock
+  function automatic real copy_bound_ns(int rclk_cycles);
+    real slower;
+    slower = mclk_period_ns > fclk_period_ns ? mclk_period_ns : fclk_period_ns;
+    return real'(rclk_cycles) * rclk_period_ns + 9.0 * slower;
+  endfunction
+
+  // Once copy_pending reads 0 every written value is in force
+  function automatic void copy_seen_done();
+    foreach (hist_end[index]) begin
+      if (hist_end[index] != NEVER && hist_end[index] > mclk_cycle + 2) hist_end[index] = mclk_cycle + 2;
+    end
+  endfunction
+
+  // The testbench sees both acknowledges one edge late, and a read returns
+  // the flag as the edge before its access left it.
   function automatic void register_check(logic [15:0] address, logic [31:0] data);
     logic [31:0] expected;
     if (address == REG_ID) expected = ID_VALUE;
     else if (address == REG_STATUS) begin
       expected = 32'd0;
-      if (data[0] && rclk_cycle > last_write_ack_rclk + 8 && rclk_cycle > rclk_copy_until)
-        fail($sformatf("STATUS.copy_pending still set %0d rclk cycles after the last write", rclk_cycle - last_write_ack_rclk));
+      if (data[0] && now_ns() - last_write_ack_ns > copy_bound_ns(9) && rclk_cycle > rclk_copy_until)
+        fail($sformatf("STATUS.copy_pending still set %0.1f ns after the reg_ack of the last write, at most %0.1f ns allowed",
+                       now_ns() - last_write_ack_ns - rclk_period_ns, copy_bound_ns(8)));
+      if (!data[0] && rclk_rst_n && !fclk_ports_closed && !mclk_in_reset) copy_seen_done();
       data[0] = 0;
     end else if (reg_is_rw(address)) expected = reg_shadow[address];
     else expected = 32'd0;

@@ -522,7 +522,7 @@
     set_register(REG_TIMING_ACT, reg_default(REG_TIMING_ACT));
     wait_settled();
     reset_fclk_short_pulses();
-    finish_test("three fclk resets (in traffic with WR data due, in traffic between read beats, idle 50 ps before an fclk edge with a read just queued on each port), WR data and refresh through the reset, drain before ready; t_rcd written once and twice during an fclk reset; pulses of 1 to 625 ps in traffic at an mclk of 533 MHz, idle at 200 and 625 MHz");
+    finish_test("three fclk resets (in traffic with WR data due, in traffic between read beats, idle 50 ps before an fclk edge with a read just queued on each port), WR data and refresh through the reset, drain before ready; t_rcd written once and twice during an fclk reset; pulses of 1 to 625 ps in traffic at an mclk of 533 and 200 MHz, idle at 200 and 625 MHz");
   endtask
 
   function automatic logic [31:0] act_with_rcd(int rcd);
@@ -574,23 +574,13 @@
     fclk_rst_n = 1;
   endtask
 
-  // Pulses of fclk_rst_n shorter than an fclk cycle with mclk slower than
-  // fclk: in traffic at 533 MHz (or +slow_mclk_ns), with random width and
-  // phase, then on idle ports at 200 MHz and just after an mclk edge at
-  // 625 MHz. The DRAM model fails any RD or WR of a discarded request later
-  // than 4 mclk cycles after the assertion.
-  task automatic reset_fclk_short_pulses();
-    real slow;
+  // Pulses of random width and phase in random traffic, each once the ports
+  // have opened again
+  task automatic fclk_pulses_in_traffic(int count, int least_gap, int most_gap);
     int width;
-    if (!$value$plusargs("slow_mclk_ns=%f", slow)) slow = 1.875;
-    set_mclk_period(slow);
-    traffic_rows = 4;
-    traffic_max_length = 15;
-    traffic_max_height = 3;
-    traffic_write_percent = 50;
     traffic_on = 1;
-    for (int pulse = 0; pulse < 12; pulse++) begin
-      wait_mclk(random_range(150, 400));
+    for (int pulse = 0; pulse < count; pulse++) begin
+      wait_mclk(random_range(least_gap, most_gap));
       @(posedge fclk);
       #(real'(random_range(0, 1249)) / 1000.0);
       width = random_range(1, 625);
@@ -599,8 +589,25 @@
     end
     traffic_on = 0;
     wait_drained();
+  endtask
 
+  // Pulses of fclk_rst_n shorter than an fclk cycle with mclk slower than
+  // fclk: in traffic at 533 MHz (or +slow_mclk_ns) and at 200 MHz, with
+  // random width and phase, then on idle ports at 200 MHz and just after an
+  // mclk edge at 625 MHz. The DRAM model fails any RD or WR of a discarded
+  // request later than 4 mclk cycles after the assertion.
+  task automatic reset_fclk_short_pulses();
+    real slow;
+    if (!$value$plusargs("slow_mclk_ns=%f", slow)) slow = 1.875;
+    set_mclk_period(slow);
+    traffic_rows = 4;
+    traffic_max_length = 15;
+    traffic_max_height = 3;
+    traffic_write_percent = 50;
+    fclk_pulses_in_traffic(12, 150, 400);
     set_mclk_period(5.0);
+    fclk_pulses_in_traffic(8, 40, 120);
+
     for (int phase = 0; phase < 8; phase++) begin
       wait_mclk(20);
       #(0.6 * phase);
@@ -995,7 +1002,38 @@
     foreach (reg_shadow[address]) check_register(address);
     check_register(REG_STATUS);
     test_wdata_change();
-    finish_test("defaults, read-back with unused bits, unmapped and read-only addresses, address bits 1:0, back-to-back requests, copy_pending, timing, page, 17 per-bank refreshes, refresh off, QoS and starvation writes in traffic, t_wdata 4, 31, 9 and 10 set between bursts of writes");
+    test_copy_slow_mclk();
+    finish_test("defaults, read-back with unused bits, unmapped and read-only addresses, address bits 1:0, back-to-back requests, copy_pending, timing, page, 17 per-bank refreshes, refresh off, QoS and starvation writes in traffic, t_wdata 4, 31, 9 and 10 set between bursts of writes; t_rcd raised six times, by one write or two back to back, at an mclk of 40 MHz, in force once copy_pending reads 0 and within the copy bound");
+  endtask
+
+  // Register copy with mclk slower than rclk: t_rcd raised by a single write
+  // or by two back to back, each at another rclk phase to mclk. A read to a
+  // row not open follows once copy_pending reads 0, or once the copy bound has
+  // passed, and its ACT and RD must keep the new t_rcd.
+  task automatic test_copy_slow_mclk();
+    logic [31:0] status;
+    int polls;
+    set_mclk_period(25.0);
+    wait_mclk(4);
+    for (int trial = 0; trial < 6; trial++) begin
+      repeat (trial) @(posedge rclk);
+      if (trial % 2 == 1) void'(register_post(1, REG_TIMING_ACT, act_with_rcd(18 + 2 * trial)));
+      register_wait(register_post(1, REG_TIMING_ACT, act_with_rcd(19 + 2 * trial), trial % 2 == 1));
+      if (trial < 4) begin
+        polls = 0;
+        do begin
+          register_access(0, REG_STATUS, 32'd0, status);
+          polls++;
+        end while (status[0] && polls < 40);
+      end else begin
+        wait_settled();
+      end
+      wait_issued(plan(trial % PORTS, 0, make_addr(trial % PORTS, 1830 + trial, 11, 0), 0, 0, 24'd0, 0));
+    end
+    wait_drained();
+    set_register(REG_TIMING_ACT, reg_default(REG_TIMING_ACT));
+    wait_settled();
+    set_mclk_period(run_mclk_period_ns);
   endtask
 
   // t_wdata changed between bursts of writes, with no WR waiting for its
