@@ -74,7 +74,7 @@ Clocks
      - Period
      - Relation
    * - ``mclk``
-     - DRAM clock, 900 MHz
+     - DRAM clock, 900 MHz at most
      - 1.111 ns
      - asynchronous to ``fclk`` and ``rclk``
    * - ``fclk``
@@ -196,7 +196,8 @@ Registers to load before traffic
 
 The defaults are LPDDR5X-7200 values in ``mclk`` cycles at 900 MHz, so with such a part no register write is
 needed before traffic. Otherwise the boot code writes the registers below, then waits until ``STATUS.copy_pending``
-reads 0, which happens within 8 ``rclk`` cycles of the last ``reg_ack``.
+reads 0, which happens within 10 ``rclk`` cycles of the last ``reg_ack`` at the rated clocks (8 ``rclk`` cycles plus
+9 cycles of the slower of ``mclk`` and ``fclk``).
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +217,7 @@ reads 0, which happens within 8 ``rclk`` cycles of the last ``reg_ack``.
    * - 0x018
      - TIMING_TURN
      - ``t_rtw`` 12, ``t_wtr`` 23, ``t_wdata`` 10, ``t_rpab`` 19
-     - the controller's write latency differs; ``t_wdata`` (4 to 31) may only change while no WR waits for data
+     - the controller's write latency differs (``t_wdata`` 4 to 31)
    * - 0x01C
      - TIMING_REF
      - ``t_rfcab`` 252, ``t_rfcpb`` 126

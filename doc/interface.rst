@@ -20,7 +20,8 @@ Clocks and resets
      - Description
    * - ``mclk``
      - in
-     - DRAM clock, 900 MHz (1.111 ns). Scheduler, back-end port, buffer back-end sides.
+     - DRAM clock, at most 900 MHz (1.111 ns), and any lower frequency (for example 533 MHz with LPDDR5X-4266)
+       with the timing registers loaded for it. Scheduler, back-end port, buffer back-end sides.
    * - ``fclk``
      - in
      - Fabric clock, 800 MHz (1.25 ns), asynchronous to ``mclk``. Initiator ports.
@@ -41,10 +42,10 @@ Clocks and resets
      - out
      - Scan chain outputs. Low in functional operation.
 
-Every signal is sampled and driven on the rising edge of its clock. Every output is driven by a register of the
-block, and no output depends combinationally on an input. Every payload output is zero while its valid (or
-``reg_ack``) is low, and any back-end command field that its opcode does not use is zero. Around a reset some of them
-are not defined (see Resets).
+Every bound in this document holds at any ``mclk`` frequency up to 900 MHz. Every signal is sampled and driven on the
+rising edge of its clock. Every output is driven by a register of the block, and no output depends combinationally on
+an input. Every payload output is zero while its valid (or ``reg_ack``) is low, and any back-end command field that
+its opcode does not use is zero. Around a reset some of them are not defined (see Resets).
 
 Initiator ports
 ===============
@@ -235,11 +236,15 @@ Requests that meet
 Scheduling
 ----------
 
-The scheduler issues at most one command per ``mclk`` cycle. Among the bursts waiting in the queues it prefers, in
-this order: a burst past its port's starvation limit, a higher class, a page hit (a burst whose bank has its row
-open), and the older burst. The class of a burst is its request's ``P_cmd_qos``, unless the port's class is forced in
-the QOS register. Ages are compared in units of 16 ``mclk`` cycles, so bursts of different ports that entered their
-queues within one such unit count as equally old, and the tie goes to the ports in turn.
+The scheduler issues at most one command per ``mclk`` cycle. Each port offers its bursts in the order in which they
+entered its queue, whatever their classes, because its reads return and its writes are answered in request order. A
+burst whose next command is not yet allowed does not hold up younger bursts of its port, and a PRE that would close a
+row for which page hits of the same port wait gives way to those hits. A burst past its port's starvation limit goes
+ahead of the others of its port. Among the bursts that the ports offer the scheduler prefers, in this order: a burst
+past its port's starvation limit, a higher class, a page hit (a burst whose bank has its row open), and the older
+burst. The class of a burst is its request's ``P_cmd_qos``, unless the port's class is forced in the QOS register.
+Ages are compared in units of 16 ``mclk`` cycles, so bursts of different ports that entered their queues within one
+such unit count as equally old, and the tie goes round robin, starting after the port granted last.
 
 The starvation limit of a port counts the age of its waiting bursts in units of 16 ``mclk`` cycles. Once a burst has
 waited longer than its limit, no other command is issued to its bank until it has issued, and a column command of the
@@ -249,7 +254,8 @@ of no more than one port are past their limits at the same time. When many burst
 are served by class and age. A limit of zero turns the check off for that port, and a limit of 255 never trips, because
 ages stop counting at 255.
 
-On an otherwise idle channel, every command issues in the first cycle that its DRAM rules allow, or the cycle after.
+When one burst waits alone on an otherwise idle channel, each of its commands issues in the first cycle that its DRAM
+rules allow, or the cycle after.
 On an idle channel (all queues empty, no refresh pending, the bank open at the burst's row), a read burst is issued on
 ``be_cmd`` at most 6 ``mclk`` cycles after it enters its queue. A burst enters its queue at the third rising edge of
 ``mclk`` that follows the ``fclk`` edge at which the unroller writes it into the port's command FIFO (the fourth when
@@ -259,12 +265,16 @@ entry edge up to and including the first edge at which ``be_cmd_valid`` is sampl
 
 Refresh runs whenever ``REFRESH.enable`` is set, also when all ports are idle. A refresh falls due every
 ``REFRESH.t_refi`` cycles. From then on every other command to the banks being refreshed is held back, the open banks
-are precharged, and the refresh command is issued at most 128 ``mclk`` cycles after it fell due. In all-bank mode the
-block issues PREA (when any bank is open) and then REFAB. In per-bank mode it issues REFPB to banks 0 to 15 in turn,
-each after a PRE of that bank when needed.
+are precharged and the refresh command is issued. With the default timing it is issued at most 128 ``mclk`` cycles
+after it fell due. In all-bank mode the block issues PREA (when any bank is open) and then REFAB. In per-bank mode it
+issues REFPB to banks 0 to 15 in turn, from bank 0 after an ``mclk`` reset, each after a PRE of that bank when needed.
+``t_refi`` must be longer than ``t_rfcab`` (``t_rfcpb`` in per-bank mode). Refreshes that fall due while another
+waits are counted, and refreshes still pending are issued back to back, in the mode in force, also after ``t_refi``
+or ``per_bank`` has changed. Clearing ``enable`` drops the pending refreshes, and at most one more command of them
+issues.
 
 Under the closed-page policy (``PAGE.close_page``), an open bank for which no waiting burst is a page hit is
-precharged as soon as that is legal and no other command issues in that cycle.
+precharged as soon as that is legal, no refresh is waiting and no other command issues in that cycle.
 
 Back-end port
 =============
@@ -359,7 +369,8 @@ performs every command in the cycle in which it is shown.
 Opcode 0 is never shown with ``be_cmd_valid`` high.
 
 Write data of a WR shown in cycle ``n`` follows in cycles ``n + t_wdata`` and ``n + t_wdata + 1`` (beat 0, then
-beat 1) with ``be_wr_valid`` high, where ``t_wdata`` is ``TIMING_TURN.t_wdata``.
+beat 1) with ``be_wr_valid`` high, where ``t_wdata`` is the value of ``TIMING_TURN.t_wdata`` in force when the WR was
+shown.
 
 Read data returns as two beats of one RD on consecutive cycles, beat 0 first, tagged with the RD's id. The controller
 may return different RDs in any order and at any time after the RD, but never two beats with the same id before the
@@ -381,7 +392,7 @@ that breaks one of these rules, with the register values in force.
      - ACT and RD or WR to the same bank
      - ``t_rcd``
    * - tRP
-     - PRE (or PREA) and ACT or REFPB to that bank; PREA uses ``t_rpab`` before any ACT or REFAB
+     - PRE (or PREA) and ACT, REFPB or REFAB to that bank. PREA uses ``t_rpab`` before any ACT, REFAB or REFPB
      - ``t_rp``, ``t_rpab``
    * - tRAS
      - ACT and PRE of the same bank
@@ -408,7 +419,7 @@ that breaks one of these rules, with the register values in force.
      - WR and PRE of the same bank
      - ``t_wrp``
    * - refresh cycle
-     - REFAB and any ACT; REFPB and ACT to its bank
+     - REFAB and any later ACT, REFAB or REFPB. REFPB and a later ACT, REFAB or REFPB of its bank
      - ``t_rfcab``, ``t_rfcpb``
    * - refresh state
      - RD, WR, PRE and ACT need the bank in the right state: ACT only to a closed bank, RD/WR/PRE only to an open
@@ -416,8 +427,11 @@ that breaks one of these rules, with the register values in force.
      - none
 
 A PREA counts as a PRE of every open bank for ``t_ras``, ``t_rtp`` and ``t_wrp``. Every timing value must be at
-least 2, and ``t_wdata`` between 4 and 31. ``t_wdata`` may only be changed while no WR is waiting for its data,
-because two WRs that issue on either side of a change could otherwise need the write-data port in the same cycle.
+least 2, and ``t_wdata`` between 4 and 31.
+
+``t_wdata`` may be changed at any time, also by an ``rclk`` reset with write traffic running. WRs shown up to the
+cycle in which the copy lands keep the old value, a WR shown in the next cycle may use either, and no WR is shown in
+the 32 cycles after that, so the data of every earlier WR has left before a WR uses the new value.
 
 Register port
 =============
@@ -539,9 +553,13 @@ folded into the turnaround and write-recovery values). For per-bank refresh, ``t
 sixteenth of the all-bank interval.
 
 The data domains work from copies of the registers. After each register write, and after any reset, the block copies
-every register into ``mclk`` and ``fclk`` in one handshake, so a copy is all old or all new. A write takes effect in
-the data domains within 8 ``rclk`` cycles of its ``reg_ack``. ``STATUS.copy_pending`` is high from the write until
-the copy is done. A timer that is already running when a copy lands finishes with the value it was started with.
+every register into ``mclk`` and ``fclk`` in one handshake, so a copy is all old or all new. A write that finds a
+copy running waits for that copy's four phases before its own starts. It therefore takes effect in the data domains
+at most 5 ``rclk`` cycles plus 9 cycles of the slower of ``mclk`` and ``fclk`` after its ``reg_ack``, and
+``STATUS.copy_pending``, high from the write until the copy is done, is 0 at most 3 ``rclk`` cycles later. At
+the rated clocks that is 6.2 and 9.2 ``rclk`` cycles, and in test mode, where every domain runs on ``tclk``, 14 and
+17 cycles. A write made while a data domain is in reset is in force there before that domain's ports open. A timer
+that is already running when a copy lands finishes with the value it was started with.
 
 Resets
 ======
@@ -565,16 +583,21 @@ register copy.
        accepted before that point and not yet answered is then answered in request order: a read request by exactly
        one beat with ``P_rd_error`` and ``P_rd_last`` high and zero data (after the beats that it had already
        received), a write request by a response with ``P_wresp_error`` high, after its remaining data beats have been
-       accepted and discarded. After the release the block copies the registers, waits the longer of ``t_wrp`` and
-       ``t_rfcab`` cycles while it discards any read data that arrives on ``be_rd``, issues PREA, waits ``t_rpab``
-       cycles, and then opens the ports again. The banks are closed and the refresh interval starts again.
+       accepted and discarded. A write response or read beat already shown when the ports close is completed as
+       shown. After the release the block copies the registers and waits as many cycles as the largest field of
+       TIMING_ACT, TIMING_COL, TIMING_TURN and TIMING_REF (252 with the defaults), while it discards any read data
+       that arrives on ``be_rd``. It then issues PREA and, ``t_rpab`` - 1 cycles later, lets the ports open at the
+       following ``fclk`` edges, once every request from before the reset has been answered. The first ACT still
+       waits ``t_rpab``. Read data of an RD shown before the reset must arrive before the ports open again. The banks
+       are closed, and the refresh interval starts again when the ports open.
    * - ``fclk_rst_n``
      - Every valid and ready output of the initiator ports is low, and the state of every request is lost: nothing
        accepted before the reset is answered. On the back-end port the block issues no new RD or WR from the
        discarded requests later than 4 ``mclk`` cycles after the assertion, but sends the data of every WR already
        shown, keeps DRAM timing and refresh running, and discards read data that returns for RDs already shown.
-       Once all of these have returned and the queues and buffers are empty, and after the release and a register
-       copy, ``P_cmd_ready`` can rise again.
+       This holds for a pulse of any width, because the ``fclk`` side holds the reset request until the ``mclk``
+       side has answered it. Once all of these have returned and the queues and buffers are empty, and after the
+       release and a register copy, ``P_cmd_ready`` can rise again.
    * - ``rclk_rst_n``
      - The registers return to their defaults and ``reg_ack`` stays low while the reset is asserted. After the release
        the defaults are copied into both data domains in one handshake. Traffic on the other ports goes on, and bursts

@@ -51,7 +51,8 @@ Clocks
 
 With ``mclk`` equal to the LPDDR5X command clock, one 256-bit beat a cycle is the full data rate of the channel, and
 a 64-byte burst (BL16 on 32 bits) takes two cycles. Two or more ports streaming page-hit reads therefore need one RD
-every two ``mclk`` cycles, which is the throughput target (at most 200 cycles per 100 bursts).
+every two ``mclk`` cycles, which is the throughput target (at most 200 cycles per 100 bursts), whatever the classes
+of the requests, with the controller returning read data in RD order at a fixed latency and ``P_rd_ready`` held high.
 
 Data flow
 =========
@@ -127,11 +128,14 @@ Q0
   flag follows the tracker's ACT and PRE broadcasts.
 
 P1
-  Each queue picks one candidate among its eligible entries, by starvation first, then class, then hit, then age, and
-  registers it with its next command (ACT when the bank is closed, RD or WR on a hit, PRE when another row is open).
-  An entry is eligible when its command will be legal in the next cycle, judged from the bank timers one cycle
-  ahead, so a blocked old entry never hides a legal young one. An entry also waits while an older entry of its port
-  has the same bank, row and column, which keeps same-address order within a port.
+  Each queue picks its oldest eligible entry, with starved entries first, and registers it with its next command (ACT
+  when the bank is closed, RD or WR on a hit, PRE when another row is open). An entry is eligible when its command
+  will be legal in the next cycle, judged from the bank timers one cycle ahead, so a blocked old entry never hides a
+  legal young one. An entry also waits while an older entry of its port has the same bank, row and column, which keeps
+  same-address order within a port. A PRE that would close a row with page hits of its own queue waiting gives way to
+  younger entries. Class and page hits are not ranked within a port, because a port's reads return and its writes are
+  answered in request order, so a younger burst that goes first only fills the reorder buffer behind the older one,
+  and with two ports in that state no RD issues until the older burst's data has returned.
 
 P2
   The picker checks the four candidates and the maintenance request against the current bank state, picks one,
@@ -290,8 +294,9 @@ answer outstanding requests after an ``mclk`` reset.
 
 After its own reset the ``mclk`` side knows nothing of the DRAM's open rows, while the DRAM, whose controller is not
 reset with this block, may still have rows open and a burst in flight. The picker therefore waits for the register
-copy, waits the longer of ``t_wrp`` and ``t_rfcab`` cycles (a refresh may have started just before the reset)
-while the back end discards returning read data, issues PREA, waits ``t_rpab`` and only
+copy, scans the fourteen timing fields one a cycle and waits the largest (a refresh, a write recovery or a
+four-activate window may have started just before the reset) while the back end discards returning read data,
+issues PREA, waits ``t_rpab`` and only
 then reports the ``mclk`` side running. The ports open after that.
 
 After an ``fclk`` reset the ``mclk`` side stops taking candidates from the queues, keeps refresh going, sends the data
