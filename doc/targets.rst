@@ -63,7 +63,7 @@ measured the way sign-off defines the figure, and a goal given as arithmetic on 
 plan's own rules are checked beside them: a width 1.6 times the height, long edges north and south, and 52% of the
 core filled by the scan netlist and the macros at the floorplan. The width and height are recorded. The floorplan
 check in CI holds the same two rules with the same tolerances, and the floorplan stage stops when the netlist would
-need a larger core than the frozen one.
+fill the frozen core beyond 52% plus that tolerance of 2 points.
 
 Hold buffers
 ============

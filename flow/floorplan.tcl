@@ -17,9 +17,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline is frozen: pins, macros, the grid and the bumps are placed against it. The 52% rule that sized it
-# (1.6:1, long edges north and south, height in row pairs, width in 20 sites) is computed again as a check, which
-# stops the floorplan when the netlist would need a larger core.
+# The outline is frozen: pins, macros, the grid and the bumps are placed against it, and the die is at the locked
+# limit. The 52% rule that sized it (1.6:1, long edges north and south, height in row pairs, width in 20 sites) is
+# computed again for the record. The floorplan stops when the netlist would fill the frozen core beyond the target
+# and the 2-point tolerance that the floorplan check and the targets script hold it to.
 set core_width $::env(MSCH_CORE_WIDTH)
 set core_height $::env(MSCH_CORE_HEIGHT)
 set margin $::env(MSCH_CORE_MARGIN)
@@ -35,9 +36,10 @@ utl::info FLW 902 [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f
   $cell_area $macro_area $core_width $core_height $start_utilization]
 utl::info FLW 904 [format "floorplan: %.0f%% utilization needs a core of %.3f x %.3f um" \
   [expr {100 * $utilization}] $needed_width $needed_height]
-if {$needed_width > $core_width + 1e-6 || $needed_height > $core_height + 1e-6} {
-  utl::error FLW 908 [format "floorplan: the netlist needs %.3f x %.3f um, over the frozen core of %.3f x %.3f um" \
-    $needed_width $needed_height $core_width $core_height]
+set utilization_tolerance 2.0
+if {$start_utilization > 100 * $utilization + $utilization_tolerance} {
+  utl::error FLW 908 [format "floorplan: the netlist fills %.1f%% of the frozen core of %.3f x %.3f um, over %.0f%% + %.0f" \
+    $start_utilization $core_width $core_height [expr {100 * $utilization}] $utilization_tolerance]
 }
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
