@@ -42,15 +42,15 @@ load of the machine.
      - 18
      - pass
    * - ``msch_pipeline``
-     - 2 ports (2 and 1 entries), 2 banks, 2 rows, bound 40 cycles
-     - 1,011,439
-     - 4,920,820
-     - 95
+     - 2 ports (2 and 1 entries), 2 banks, 2 rows, bound 33 cycles
+     - 936,821
+     - 4,582,190
+     - 80
      - pass
 
 Each broken variant is a case file in ``tests/cases`` (``model_*.case``). ``make model`` runs the five quick ones as
 the self-test of the checks, ``make model-variants`` runs all of them (about ten minutes). The pipeline variants that
-break the bound need about a million states before the wait passes 40 cycles.
+break the bound need about a million states before the wait passes 33 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ eight cycles:
 Without the bypass in Q0 (design review R5), a burst to bank 1 row 1 that enters Q0 in the cycle in which P2 issues
 ACT 1/1 gets a clear hit flag although its row is now open, which the flag check catches in the third cycle. With
 that check removed the model still finds the hang: a burst that enters in the cycle of a refresh's PREA keeps a set
-hit flag for its closed bank, asks for an RD that is never legal, and breaks the 40-cycle bound.
+hit flag for its closed bank, asks for an RD that is never legal, and breaks the 33-cycle bound.
 
 Buffer protocol model
 =====================
@@ -217,8 +217,9 @@ The model holds every table of the pipeline:
 * Q0 writes an arriving burst into a free entry chosen by the registered valid bits. Its hit flag compares with the
   bank table after the command that P2 issues in the same cycle (design review R5).
 * P1 picks per queue among entries whose command is legal in the next cycle, judged from the timers one cycle ahead,
-  that no older entry of the port blocks (same bank and row) and that no hold masks. Starved entries come first, then
-  hits, then age. It does not see the grant of its own cycle, so its candidate is one cycle stale.
+  that no older entry of the port blocks (same bank and row) and that no hold masks. Starved entries come first. A PRE
+  that would close a row on which page hits of the same queue wait comes after the other entries, and age decides the
+  rest. It does not see the grant of its own cycle, so its candidate is one cycle stale.
 * P2 takes the refresh request first, then starved candidates, then port 0 before port 1 (port 0 is the higher
   class). It drops a candidate whose entry it granted in the previous cycle, whose command the legality registers or
   the issue-register mask forbid, or which a hold masks. The grant updates the bank table, the hit flags and the
@@ -230,16 +231,16 @@ The turnarounds are 3 cycles, longer than tCCD, so reads every two cycles can lo
 * every command is legal against the bank table, and every RD and WR goes to the open row,
 * each burst is issued once (design review R1),
 * every row-hit flag matches the bank table,
-* a starved entry issues within 40 cycles of passing its limit.
+* a starved entry issues within 33 cycles of passing its limit.
 
 Any entry may pass its limit in any cycle, in age order within its port, which covers every limit setting. The wait
 of one starved entry at a time is counted, and any entry can be the one. A refresh may fall due at any time before
 the counted entry starts to wait (the refresh interval is far longer than the bound). A queue entry that can never
 issue would pass its limit and break the bound, so the bound also shows that nothing deadlocks.
 
-The bound of 40 cycles holds, and with 37 the model finds a longer wait. The long waits come from turns: both ports keep
-producing starved entries for the same banks, a refresh closes the counted entry's row, and starved entries of both
-ports take turns at each bank and at P2.
+The bound of 33 cycles holds, and with 32 the model finds a longer wait. The long waits come from turns: both ports keep
+producing starved entries for the same banks, a refresh falls due as the counted entry starts to wait, and starved
+entries of both ports take turns at each bank and at P2.
 
 Sizes and what the model leaves out
 -----------------------------------

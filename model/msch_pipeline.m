@@ -20,7 +20,7 @@ const
   T_WTR: 3;
   T_RFC: 2;
 
-  STARVED_BOUND: 40;      -- cycles from starvation to issue
+  STARVED_BOUND: 33;      -- cycles from starvation to issue
 
   -- design rules; each can be turned off to show what it prevents
   R1_GATE_OPEN: true;     -- queue gate stays open while a candidate is valid
@@ -186,6 +186,15 @@ begin
       return ACT;
     endif;
   end;
+end;
+
+-- a PRE that would close the row of page hits waiting in the same queue
+function closes_hit_row(p: Port; e: Entry): boolean;
+begin
+  return entry_command(p, e) = PRE
+    & exists f: Entry do
+        queue[p][f].valid & queue[p][f].hit & queue[p][f].bank = queue[p][e].bank
+      endexists;
 end;
 
 function blocked(p: Port; e: Entry): boolean;
@@ -378,8 +387,8 @@ begin
                 better := true;
               elsif x.starved != n.starved then
                 better := x.starved;
-              elsif x.hit != queue[p][n.entry].hit then
-                better := x.hit;
+              elsif closes_hit_row(p, e) != closes_hit_row(p, n.entry) then
+                better := !closes_hit_row(p, e);
               else
                 better := older[p][e][n.entry];
               endif;
