@@ -247,7 +247,7 @@ Sizes and what the model leaves out
 
 The model has two ports, two banks and two rows, where the block has four ports, sixteen banks and queues of about
 twelve entries. Left out
-are columns (bursts to the same bank and row count as one address), QoS classes within a port, tFAW, per-bank
+are columns (bursts to the same bank and row count as one address), per-request classes (port 0 is always the higher class in P2), tFAW, per-bank
 refresh, the closed-page policy, the register copies and resets, the clock gates of the bank tracker, and the age
 counter's units (starvation is a free input). Each queue's gate is modelled only for its candidate register.
 
