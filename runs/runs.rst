@@ -317,7 +317,7 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
    * - route-15
      - 06f04e3
-     - ``make signoff`` from a clean checkout, each stage at its fixed thread count: routed database byte for byte route-14's (route-11's); in the ECO's rounds at the record
+     - ``make signoff`` from a clean checkout, each stage at its fixed thread count: routed database byte for byte route-14's (route-11's), and so were ECO rounds 1 to 3 (route-13's); stopped in round 4 by the session's end
      - -
      - -
      - -
@@ -325,6 +325,16 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - 0 (router, as route-11)
      - -
      - -
+   * - route-16
+     - 9449ee2
+     - the repaired RTL from a clean checkout, speed-mapped netlist at 52.9% starting utilization in the frozen core; placement at the record
+     - +7.8 / +11.9 (placement estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 97,692
+     - 13,375.1
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.

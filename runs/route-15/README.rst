@@ -1,5 +1,5 @@
 ===================================================================================
-route-15: make signoff from a clean checkout (in progress)
+route-15: make signoff from a clean checkout (stopped in the ECO's fourth round)
 ===================================================================================
 
 A clean clone of 06f04e3 in a folder of its own, with an empty build folder under /var/cache, ran ``make signoff
@@ -68,4 +68,8 @@ Its clone and build folder stay under /var/cache (``msch-clean``), and a later `
 every stage whose inputs are unchanged, by their content. If the ECO is cut off, ``MSCH_ECO_FROM=N make signoff``
 resumes after the last saved round N, as route-14 resumed after route-13's round 3.
 
-No sign-off figure comes from this run yet; the figures of the design stay those of route-14.
+The session ended during round 4, which stopped the run, and the build folder under /var/cache did not survive
+to the next session. Route-15 therefore ends in the ECO's fourth round. It showed that a clean checkout at fixed
+thread counts repeats route-14's stages byte for byte up to the third ECO round, which is the database from which
+route-14 resumed. The finish and the whole sign-off run from a clean checkout were not run. No sign-off figure
+comes from this run; the figures of release 1.0 stay those of route-14.

@@ -3,12 +3,12 @@
 Ootype-MSCH is the scheduler front end of one 32-bit LPDDR5X-7200 channel in a video SoC. Four initiators (decoder,
 display, GPU, CPU cluster) send it 2-D block requests on the 800 MHz fabric clock. The block cuts them into 64-byte
 bursts, queues them per port and issues one DRAM command per 900 MHz memory-clock cycle to the controller's timing
-engine, by QoS class, then page hits, then age. Write data waits in a shared write buffer and read data returns through
+engine, between ports by QoS class, then page hits, then age, each port offering its own bursts in arrival order. Write data waits in a shared write buffer and read data returns through
 a reorder buffer per port. It is built flat in ASAP7 as one level, `msch`, with 21 SRAM macros.
 
 ![The routed layout of run route-14](runs/route-14/layout-small.png)
 
-The routed and filled layout of run route-14 (flow of 8a32300) after its four ECO rounds: the reorder buffers' register
+The routed and filled layout of run route-14 (flow of 8a32300, release 1.0's RTL) after its four ECO rounds: the reorder buffers' register
 files in a row under the initiator ports at the north edge, the write buffer's at the south edge, and the clock ports
 at mid-south and mid-north. The picture is the final database drawn by flow/picture.tcl and scaled to 550 pixels.
 
@@ -18,22 +18,30 @@ at mid-south and mid-north. The picture is the final database drawn by flow/pict
 database `signoff run --release` gives SIGNOFF PASS (29 checks passed), and the whole `make signoff` run gave every
 check passed but `clocks`, which failed only on a pending row with nothing left under it, since removed. The design
 is **not signed off for clock insertion** (455.8 to 522.4 ps against 350 in every domain), which three attempts
-missed and which stays in `signoff/pending`. `make signoff` from a clean checkout (route-15) is under way: it
-repeated route-14's routed database byte for byte and is in the ECO's rounds. Timing is at SS with 5% derates and the specification's uncertainties.
+missed and which stays in `signoff/pending`. Timing is at SS with 5% derates and the specification's uncertainties.
+
+Since release 1.0 the RTL has four repairs and one change of the queue's pick, each with its bench case (commits
+ffeff4f, d96a22c, ae8f6f1, cases 4af47a1 and 46a8831): write data under a change of `t_wdata`, the wait after an
+`mclk` reset, `fclk` resets shorter than an `mclk` period, register writes made while a data domain is in reset, and
+mixed-class page-hit throughput. **The repaired RTL is not signed off yet.** Its layout, run route-16 (9449ee2,
+`make signoff` from a clean checkout), had placed the design when this was written, with setup met at placement
+(+7.8 ps mclk, +11.9 ps fclk, estimate; release 1.0's placement -93.1 ps). Its netlist is 2.7% larger, so it fills
+52.9% of the frozen core at the floorplan. The layout figures below are route-14's, of the RTL before the repairs,
+and the bench figures are of the repaired RTL.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| page-hit read throughput, two ports | at most 200 cycles per 100 bursts | 200 | bench `test=workload`, d8c8bdf |
-| idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (8 from port acceptance) | bench `test=idle_hit`, d8c8bdf |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved to change no output (`make mutant-proof`) | CI function step, f2afd4b |
-| bench coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | CI function step, f2afd4b |
+| page-hit read throughput, two ports | at most 200 cycles per 100 bursts | 200; also 200 with classes mixed within each port, read data in order after 24 and after 80 cycles | bench `test=workload` and `test=starve`, 9449ee2 |
+| idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (7 from port acceptance) | bench `test=idle_hit`, 9449ee2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved to change no output (`make mutant-proof`) | CI function step, 9449ee2 |
+| bench coverage | 90% of lines and branches | 99.66% of lines, 99.24% of branches | CI function step, 9449ee2 |
 | setup, both modes | met at SS and FF | route-14, whole sign-off run: met in every mode and corner, func SS +15.8 ps (mclk) and +19.5 ps (fclk); route-05 -50.7 ps over 212 | `make signoff` on route-14, 8a32300 |
 | hold, both modes | met at FF | route-14: met in every mode and corner, +5.2 ps at FF; route-05 -26.3 ps over 925 | `make signoff` on route-14, 8a32300 |
 | clock skew per domain | at most 80 ps | route-14, routed and extracted: mclk 54.49, fclk 51.31, rclk 18.34, tclk 58.82 ps over the three trees | `make targets` on route-14, 8a32300 |
 | clock insertion per domain | at most 350 ps | route-14, routed and extracted: mclk 479.61, fclk 479.38, rclk 455.8, tclk 522.44 ps; missed by three attempts, not signed off, see `signoff/pending` | `make targets` on route-14, 8a32300 |
 | hold buffers | within 10% of standard-cell area | route-14 final: 5.47% (10,931; 361 of them from the ECO) | `make targets`, `make hold-summary` on route-14, 8a32300 |
 | SLVT share | at most 32% of cells | route-14 final: 11.15% of cells, 10.62% of area | `make targets` on route-14, 8a32300 |
-| utilization at floorplan | 52% | 52.19% at the start of placement, 57.05% in route-14's final database | `make targets` on route-14, 8a32300 |
+| utilization at floorplan | 52% | 52.19% at the start of placement, 57.05% in route-14's final database; the repaired RTL's netlist 52.9% (route-16 floorplan, within the 2-point tolerance) | `make targets` on route-14, 8a32300; route-16, 9449ee2 |
 | die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381.2 um2, 1.5971 | `make targets` on route-14, 8a32300 |
 | cells | about 50,000 (estimate); the limits plan 100,000 | 109,404 logic cells in route-14's final database | `make targets` on route-14, 8a32300 |
 | global-route overflow | none | none in any run; route-13's ECO rounds routed 1,188, 367 and 105 nets again without violations; route-09 37.60% usage, route-07 37.78%, route-08 37.62%, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-07 to route-09 |
@@ -88,7 +96,9 @@ Tcl (`tclsh`) and, for `make model`, Rumur. `.ci/run` checks that they are prese
 ## Status
 
 RTL freeze: commit d8c8bdf. From there on an RTL change needs a reason from a report, a review or a failing test,
-and coverage runs in CI (it has run there since a568ece).
+and coverage runs in CI (it has run there since a568ece). The repairs after release 1.0 (ffeff4f, d96a22c, ae8f6f1)
+each have a bench case that fails on the RTL before them (4af47a1; 46a8831 adds cases for two mutants that survived
+them).
 
 Closed:
 - the interface and the specification (`doc/`), the review table with R1 to R13 and S1 to S5, the Murphi models;
@@ -119,10 +129,19 @@ Closed:
   hand-off views rebuilt and read back with the pin-order check (0 differences).
 
 Open (each with its figure in `signoff/pending`):
-- `make signoff` from a clean checkout has not ended: route-15 (06f04e3, stages at fixed thread counts) rebuilt
-  the routed database in 3 h 56 min, byte for byte route-14's, and was in the ECO's rounds when its record was
-  written (runs/route-15); route-14 itself resumed the ECO after route-13's saved third round;
-- the P2 loop meets setup after the ECO's rounds (+15.8 ps at SS on route-14), but only there: the global route's
+- the repaired RTL's layout and whole sign-off run: route-16 (9449ee2) from a clean checkout, placed with setup met
+  at placement, is still running (runs/route-16);
+- the repaired RTL fills 52.9% of the frozen core at the floorplan against the plan's 52% (release 1.0: 52.19%),
+  because the mapper gives a 2.7% larger netlist for it; the mapper's area script fits 51.3% but misses mclk setup by
+  102.8 ps at placement;
+- `make signoff` from a clean checkout has not ended: route-15 (06f04e3) repeated route-14's stages byte for byte up
+  to the ECO's third round and was stopped in the fourth by the session's end (runs/route-15);
+- bench weaknesses: the mixed-class throughput case fails on the RTL before the repair only with read data after
+  80 cycles (at 24 cycles that RTL gave 200 in the bench; the stall needs particular start offsets and clock phases);
+  the bench's 3 us limit for the ports to open again after a short `fclk` reset is its own choice; the PRE that gives
+  way to its own port's page hits is barely exercised (no case separates it from plain arrival order); the reset
+  request's extra round trip against a stale echo is reasoned through but not reached on purpose in simulation;
+- on release 1.0's RTL the P2 loop meets setup after the ECO's rounds (+15.8 ps at SS on route-14), but only there: the global route's
   repair left -11.0 ps and the routed, extracted design -45.12 ps before the ECO. On route-12 the estimate's layer
   values hold within 6% against the extraction, and the gap on the P2 paths (39.7 ps on average) lies in their nets'
   wire delay at equal capacitance (runs/route-12/estimate-gap.txt). Replicating the bank state at the queues in the
