@@ -132,8 +132,8 @@ runs are named by their plusargs (for example ``test=reset,reset=mclk``).
      - After an mclk reset the tracker starts with all banks closed while the DRAM still has rows open, so the next
        ACT to such a bank is illegal.
      - breaks function
-     - After an mclk reset and the register copy, the block waits the longer of ``t_wrp`` and ``t_rfcab`` cycles, discarding read data, issues
-       PREA and waits ``t_rpab`` before anything else.
+     - After an mclk reset and the register copy, the block waits as many cycles as the largest timing field,
+       discarding read data, issues PREA and waits ``t_rpab`` before any ACT.
      - ``test=reset,reset=mclk`` with a DRAM model that keeps its rows open through the reset.
    * - S5
      - An enable of the tracker's clock gate taken from the P2 grant must arrive about 190 ps before the leaf edge,

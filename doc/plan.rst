@@ -5,7 +5,7 @@ Ootype-MSCH specification
 Ootype-MSCH is the scheduler front end of one 32-bit LPDDR5X-7200 channel in a video SoC. Four initiators (video
 decoder, display, GPU and CPU cluster) hand it 2-D block requests on the fabric clock. It cuts them into 64-byte
 bursts, queues them per port and issues one DRAM command per memory-clock cycle to the controller's timing engine,
-choosing by QoS class, then page hits, then age. Write data waits in a shared write buffer until its WR command
+choosing between ports by QoS class, then page hits, then age. Write data waits in a shared write buffer until its WR command
 issues, and read data comes back through a reorder buffer per port, so each initiator sees its reads in request
 order. The block is built flat in ASAP7 as one level, ``msch``, of about 50,000 placed cells and 21 SRAM macros.
 
@@ -177,7 +177,7 @@ refresh that waits is never lost. In all-bank mode the maintenance request issue
 REFAB. In per-bank mode it refreshes banks 0 to 15 in turn with REFPB.
 
 With ``PAGE.close_page`` set, the maintenance request also precharges an open bank for which no waiting burst is a
-page hit, in a cycle in which no port candidate issues.
+page hit, in a cycle in which no port candidate issues and no refresh waits.
 
 Write order, read return order and the P1/P2 pipeline are model-checked in Murphi (``make model``). The models,
 what they leave out, the rules they settled and how far the RTL follows them are described in *Protocol models*.
@@ -296,12 +296,14 @@ After its own reset the ``mclk`` side knows nothing of the DRAM's open rows, whi
 reset with this block, may still have rows open and a burst in flight. The picker therefore waits for the register
 copy, scans the fourteen timing fields one a cycle and waits the largest (a refresh, a write recovery or a
 four-activate window may have started just before the reset) while the back end discards returning read data,
-issues PREA, waits ``t_rpab`` and only
-then reports the ``mclk`` side running. The ports open after that.
+issues PREA and reports the ``mclk`` side running ``t_rpab`` - 1 cycles later. The ports open at the following
+``fclk`` edges, and the tracker holds the first ACT until ``t_rpab`` has passed.
 
 After an ``fclk`` reset the ``mclk`` side stops taking candidates from the queues, keeps refresh going, sends the data
 of every WR already issued and discards read data that returns. Once nothing is outstanding it clears the queues,
-FIFO read sides and buffer state and reports drained, and the ports open after that.
+FIFO read sides and buffer state and reports drained, and the ports open after that. The ``fclk`` side holds its
+reset request until the ``mclk`` side has echoed it, because a short reset leaves the synchronized ``fclk`` reset low
+for only one or two ``fclk`` cycles, which a slower ``mclk`` can miss.
 
 Registers and their copies
 --------------------------
@@ -310,7 +312,9 @@ The registers live in ``rclk``. The data domains work from copies that a handsha
 ``rclk`` side holds a snapshot stable while a synchronized request toggle tells the other domain to capture it. A copy
 runs after every register write and after a reset of any domain, and a data domain's ports open only once it holds a
 copy. A copy is therefore all old or all new, and an ``mclk`` reset alone cannot leave the ``mclk`` copy at its
-defaults while the register holds a programmed value.
+defaults while the register holds a programmed value. The ``rclk`` side also keeps a busy flag from a write's
+acknowledge until both domains hold it, and the ports do not open while it is set, so a write made during a reset is
+in force when the ports open.
 
 Test
 ----

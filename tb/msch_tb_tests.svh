@@ -45,9 +45,8 @@
     return {14'd0, enable, per_bank, 16'(refi)};
   endfunction
 
-  // Timing values that keep WR data ahead of any RD or PRE of its burst. The
-  // traffic runs on, so t_wdata stays as it is: it may only change while no
-  // WR waits for its data.
+  // Timing values that keep WR data ahead of any RD or PRE of its burst.
+  // t_wdata stays as it is; the reset=rclk run changes it under traffic.
   task automatic random_timing();
     int wdata;
     wdata = int'(reg_shadow[REG_TIMING_TURN][23:16]);
