@@ -5,9 +5,10 @@ Ootype-MSCH specification
 Ootype-MSCH is the scheduler front end of one 32-bit LPDDR5X-7200 channel in a video SoC. Four initiators (video
 decoder, display, GPU and CPU cluster) hand it 2-D block requests on the fabric clock. It cuts them into 64-byte
 bursts, queues them per port and issues one DRAM command per memory-clock cycle to the controller's timing engine,
-choosing between ports by QoS class, then page hits, then age. Write data waits in a shared write buffer until its WR command
-issues, and read data comes back through a reorder buffer per port, so each initiator sees its reads in request
-order. The block is built flat in ASAP7 as one level, ``msch``, of about 50,000 placed cells and 21 SRAM macros.
+choosing between ports by QoS class, then page hits, then age. Write data waits in a shared write buffer until its WR
+command issues, and read data comes back through a reorder buffer per port, so each initiator sees its reads in
+request order. The block is built flat in ASAP7 as one level, ``msch``, of about 50,000 placed cells and 21 SRAM
+macros.
 
 The ports, protocols and registers are specified in *Ootype-MSCH ports and registers*. This document describes how
 the block works inside, how it is clocked, reset and tested, and how it is laid out, and derives the sizes and
@@ -309,12 +310,12 @@ Registers and their copies
 --------------------------
 
 The registers live in ``rclk``. The data domains work from copies that a handshake brings over in one piece: the
-``rclk`` side holds a snapshot stable while a synchronized request toggle tells the other domain to capture it. A copy
-runs after every register write and after a reset of any domain, and a data domain's ports open only once it holds a
-copy. A copy is therefore all old or all new, and an ``mclk`` reset alone cannot leave the ``mclk`` copy at its
-defaults while the register holds a programmed value. The ``rclk`` side also keeps a busy flag from a write's
-acknowledge until both domains hold it, and the ports do not open while it is set, so a write made during a reset is
-in force when the ports open.
+``rclk`` side holds a snapshot stable through a four-phase handshake whose synchronized request tells the other domain
+to capture it. A copy runs after every register write and after a reset of any domain, and a data domain's ports open
+only once it holds a copy. A copy is therefore all old or all new, and an ``mclk`` reset alone cannot leave the
+``mclk`` copy at its defaults while the register holds a programmed value. The ``rclk`` side also keeps a busy flag
+from a write's acknowledge until both domains hold it, and the ports do not open while it is set, so a write made
+during a reset is in force when the ports open.
 
 Test
 ----
