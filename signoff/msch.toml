@@ -143,8 +143,8 @@ reason = "handshake levels and toggles, held until the far side answers; copy_bu
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_picker.mclk_run", "u_backend.mclk_drained", "fclk_released", "u_fclk_up_sync.q[1]", "gen_port*.u_cmd_fifo.read_binary[3]"]
-reason = "run and drained levels, held until the fabric side has seen them; the fclk reset request (fclk_released low), held until its echo from mclk (u_fclk_up_sync.q[1]) has been seen, and that echo; the read pointer's top bit, which synthesis shares between its binary and Gray forms"
+from = ["u_picker.mclk_run", "u_backend.mclk_drained", "fclk_released", "u_fclk_up_sync.q[1]"]
+reason = "run and drained levels, held until the fabric side has seen them; the fclk reset request (fclk_released low), held until its echo from mclk (u_fclk_up_sync.q[1]) has been seen, and that echo"
 
 [[crossing]]
 scheme = "reset"
