@@ -327,14 +327,14 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
    * - route-16
      - 9449ee2
-     - the repaired RTL from a clean checkout, speed-mapped netlist at 52.9% starting utilization in the frozen core; placement at the record
-     - +7.8 / +11.9 (placement estimate)
-     - 0
+     - the repaired RTL from a clean checkout, speed-mapped netlist at 52.9% starting utilization in the frozen core; global route and its repair, detailed route under way at the record
+     - +7.8 / +11.9 (placement estimate); -46.6 after the global route's repair
+     - -209.7 (global route)
+     - -4.6 ps at the global route (four ``issue`` registers)
+     - 0 (38.71%)
      - -
-     - -
-     - -
-     - 97,692
-     - 13,375.1
+     - 97,692 (placement)
+     - 13,375.1 (placement)
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.

@@ -86,9 +86,66 @@ From 06:02 UTC at 9449ee2 (synthesis kept, its inputs unchanged). The placement 
 ``placement.png`` is the placed database: the reorder buffers' register files in the row below the north ports,
 the write buffer's at the south edge, and the clock cluster at the centre.
 
+Sign-off checks on the placed netlist
+=====================================
+
+``signoff run --only`` on ``3_place.odb`` and the synthesized netlist (``-D stage=3_place``): ``size``, ``structure``,
+``equiv`` and ``rtl`` (6 of 6 each, compared with ``scan_en`` low), ``gatesim`` (24 of 24) and ``crossings`` passed.
+``crossings`` first failed on an entry name that matched nothing, ``gen_port*.u_cmd_fifo.read_binary[3]``: the new
+netlist keeps the read pointer's top bit in its Gray register alone, so the entry was taken out (f1ad314), and it
+then passed 9 of 9.
+
+Clock tree and global route
+===========================
+
+The tree (4 threads, to 06:25) balanced 919 branches at a target of 454.1 ps in its third pass, as release 1.0's did
+(tclk through the muxes 459.3 to 490.6 ps). Its repair (to 06:36) met setup with the placement estimate (-166.3 ps
+before it, against -322.6 ps on release 1.0's tree) and left hold at -0.15 ps with 5,279 hold buffers (6,548 on
+release 1.0's).
+
+The global route (10 threads, to 06:45) has no overflow, 38.71% usage (release 1.0's 37.60%). Its repair ran to
+07:15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, SS, router parasitics
+     - Before the repair
+     - After the repair
+     - release 1.0 (route-10) after the repair
+   * - Setup WNS
+     - -290.6 ps
+     - -46.6 ps
+     - -11.0 ps
+   * - Setup TNS
+     - -88.9 ns
+     - -209.7 ps
+     - -15.3 ps
+   * - Hold WNS
+     - -100.7 ps
+     - -4.6 ps
+     - +6.7 ps
+
+The setup repair ended at -46.5 ps after 963 resizes (814 Vt swaps), 43 buffers and 2 clones. The hold repair
+stopped at its bound of 2% of the instances (2,185 buffers), and the chains took the rest to -4.6 ps on four of the
+picker's ``issue`` registers, whose setup slack (3.9 to 28 ps) left no room for a chain. The endpoints still short,
+by start and end::
+
+    3 endpoints, worst   -46.6 ps: u_bank_tracker.bank_open[*] -> gen_port[*].u_queue.candidate[*]
+    1 endpoints, worst   -34.7 ps: be_rd_valid -> u_backend.u_gate.u_icg/ENA
+    4 endpoints, worst   -23.5 ps: gen_port[*].u_queue.candidate[*] -> u_picker.issue[*]
+    4 endpoints, worst    -4.8 ps: u_picker.issue[*] -> gen_port[*].u_queue.candidate[*]
+    1 endpoints, worst    -2.4 ps: gen_port[*].u_queue.entry[*] -> gen_port[*].u_queue.candidate[*]
+
+The worst path (``grt-worst-path.txt``) is the P2 loop from the tracker's ``bank_open[0]`` to queue 3's candidate. Its
+logic takes 834 ps, and the tree works against it: the tracker's register sees the clock at 513.4 ps and queue 3's
+candidate at 380.5 ps. The placement estimate had shown +7.8 ps because it reads these wires short, the gap that
+runs/route-12/estimate-gap.txt measured on release 1.0. The detailed route started with these 46.6 ps open and
+the ECO stage after it to close them on the extracted parasitics, as on release 1.0 (-45.12 ps before its ECO).
+
 State at the record
 ===================
 
-The clock tree is being built. The stages after it are still to come: the tree's repair, the global route and its
-repair, the detailed route, the ECO, the finish and the whole sign-off run. No sign-off figure comes from this run
-yet; the figures of release 1.0 (route-14) are of the RTL before the repairs.
+The detailed route (12 threads) started at 07:15. Still to come: the ECO stage, the finish and the whole sign-off
+run. No sign-off figure comes from this run yet; the figures of release 1.0 (route-14) are of the RTL before the
+repairs.
