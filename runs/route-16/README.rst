@@ -143,9 +143,21 @@ candidate at 380.5 ps. The placement estimate had shown +7.8 ps because it reads
 runs/route-12/estimate-gap.txt measured on release 1.0. The detailed route started with these 46.6 ps open and
 the ECO stage after it to close them on the extracted parasitics, as on release 1.0 (-45.12 ps before its ECO).
 
+Detailed route and the ECO
+==========================
+
+The detailed route (12 threads, 07:15 to about 08:05) ended without violations after ten passes (37,369, 9,299,
+5,663, 292, 50, 15, 7, 2, 2, 0) in 50 min 23 s at a peak of 38.2 GB; release 1.0's took 1 h 35 min over eight passes
+from 33,413. ``routed.png`` is the routed and filled database.
+
+The ECO (12 threads) timed the routed database on its extraction at SS: setup -71.96 ps (TNS -2.16 ns, 419
+endpoints), hold -30.23 ps (739 endpoints); release 1.0's routed database read -45.12 ps. Its repair for round 1 read
++3.5 ps against its 7 ps margin after 146 resizes (100 Vt swaps), one buffer and one clone, and met hold with 815
+buffers, so round 1 routes 1,888 nets on changed cells and 1,911 nets again.
+
 State at the record
 ===================
 
-The detailed route (12 threads) started at 07:15. Still to come: the ECO stage, the finish and the whole sign-off
-run. No sign-off figure comes from this run yet; the figures of release 1.0 (route-14) are of the RTL before the
-repairs.
+ECO round 1 was being routed. Still to come: its extraction and any further rounds, the finish and the whole
+sign-off run. No sign-off figure comes from this run yet; the figures of release 1.0 (route-14) are of the RTL before
+the repairs.
