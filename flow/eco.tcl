@@ -170,8 +170,13 @@ for {set round $first_round} {1} {incr round} {
   # The nets that the repair changes have no extracted parasitics until they are routed again, and the resizer times
   # them on the wire-load model (EST-0027). In route-12's first round it read +5.0 ps where the extraction then gave
   # -26.1 ps, so the repair keeps a margin of 20 ps, below that 31 ps.
+  # Buffer removal is skipped: in route-16's third round, after RSZ-0075 (makeBufferedNet failed) on a net that the
+  # slew repair had changed and that had no route yet, the resizer crashed with a segmentation fault in a recursive
+  # tree walk, a crash of the kind that OpenROAD pull request 10904 (net tree stitching) addresses. Neither earlier
+  # round of route-16 removed a buffer.
   if {$::env(MSCH_ECO_SETUP_ITERATIONS) > 0} {
-    repair_timing -setup -setup_margin 20 -max_iterations $::env(MSCH_ECO_SETUP_ITERATIONS) -verbose
+    repair_timing -setup -setup_margin 20 -max_iterations $::env(MSCH_ECO_SETUP_ITERATIONS) -skip_buffer_removal \
+      -verbose
   }
   # What the setup repair leaves on register inputs is given skew on purpose where the register's launched paths and
   # its inputs' hold slack allow it (flow/useful_skew.tcl): a 2 ps margin, 20 ps of gain and 27 ps of cost per BUFx2 as
