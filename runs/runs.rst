@@ -327,12 +327,12 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
    * - route-16
      - 9449ee2
-     - the repaired RTL from a clean checkout, speed-mapped netlist at 52.9% starting utilization in the frozen core; global route and its repair, detailed route under way at the record
-     - +7.8 / +11.9 (placement estimate); -46.6 after the global route's repair
-     - -209.7 (global route)
-     - -4.6 ps at the global route (four ``issue`` registers)
+     - the repaired RTL from a clean checkout, speed-mapped netlist at 52.9% starting utilization in the frozen core; detailed route clean in 50 min, three ECO rounds; round 4 stopped on RSZ-0074 (a guide tree short of a new pin)
+     - -4.20 (extracted after ECO round 3, SS); -46.6 after the global route's repair; +7.8 / +11.9 at placement
+     - -24.9 (ECO round 3)
+     - met after ECO round 3 in the ECO's own timing, +5.01 ps
      - 0 (38.71%)
-     - -
+     - 0 (router)
      - 97,692 (placement)
      - 13,375.1 (placement)
 

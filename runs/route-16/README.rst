@@ -150,14 +150,60 @@ The detailed route (12 threads, 07:15 to about 08:05) ended without violations a
 5,663, 292, 50, 15, 7, 2, 2, 0) in 50 min 23 s at a peak of 38.2 GB; release 1.0's took 1 h 35 min over eight passes
 from 33,413. ``routed.png`` is the routed and filled database.
 
-The ECO (12 threads) timed the routed database on its extraction at SS: setup -71.96 ps (TNS -2.16 ns, 419
-endpoints), hold -30.23 ps (739 endpoints); release 1.0's routed database read -45.12 ps. Its repair for round 1 read
-+3.5 ps against its 7 ps margin after 146 resizes (100 Vt swaps), one buffer and one clone, and met hold with 815
-buffers, so round 1 routes 1,888 nets on changed cells and 1,911 nets again.
+The ECO (12 threads, from about 08:05) timed the routed database on its extraction at SS: setup -71.96 ps (TNS
+-2.16 ns, 419 endpoints), hold -30.23 ps (739 endpoints); release 1.0's routed database read -45.12 ps. Each round
+repairs against the extraction, routes the changed nets again and extracts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair (cells)
+     - Nets routed again
+     - Detailed route passes
+     - Extracted after the round: setup WNS, TNS, hold WNS (SS)
+   * - 1 (to 08:34)
+     - 146 resized (100 Vt swaps), 1 buffer, 1 clone; 815 hold buffers
+     - 1,888 on changed cells, 1,911 in all
+     - 5,143, 310, 195, 12, 5, 5, 0
+     - -41.25 ps, -579.4 ps, +4.67 ps
+   * - 2 (to 09:02)
+     - 22 resized, 1 buffer, 1 clone; 7 hold buffers
+     - 85, 217
+     - clean
+     - -22.86 ps, -241.4 ps, +4.98 ps
+   * - 3 (to 09:37)
+     - 18 resized, 8 buffers, 2 clones; 1 hold buffer
+     - 74, 94
+     - clean
+     - -4.20 ps, -24.9 ps, +5.01 ps
+
+The first attempt at round 3 crashed in the setup repair::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver _146338_/Y
+    [WARNING EST-0026] Missing route to pin _146338_/Y in net _086079_.
+    ...
+    Signal 11 received
+
+with about 120 frames of one recursive walk, the failure that OpenROAD pull request 10904 describes for the
+resizer's net tree stitching, reached from the buffer-removal move. Rounds 1 and 2 had removed no buffer, so the
+setup repair now skips buffer removal (1578896) and the ECO resumed from round 2's database with
+``MSCH_ECO_FROM=2``. The same warning came again and the round completed.
+
+Round 4 then stopped in its slew repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place13265/Y' and net 'net13264' at grid
+    (101175, 59565): found route to 13 pins, expected 14
+
+In ``5_4_eco_round3.odb`` the net has its driver, 14 loads and 16 guides. One load, ``_167618_/B``, is by its name
+one of the cells that round 3 added, so the guide tree that the ECO takes from the database (``grt::have_routes``)
+does not reach a pin that the round connected. This is not yet traced or mended.
 
 State at the record
 ===================
 
-ECO round 1 was being routed. Still to come: its extraction and any further rounds, the finish and the whole
-sign-off run. No sign-off figure comes from this run yet; the figures of release 1.0 (route-14) are of the RTL before
-the repairs.
+The run stopped at 09:41 in round 4 with setup 4.20 ps short on the extraction of round 3 (TNS -24.9 ps) and hold
+met (+5.01 ps). Its databases to round 3 are kept in the clone's build folder under /var/cache (``msch-run16``), so
+once the ECO is mended, ``MSCH_ECO_FROM=3 make signoff`` there resumes after round 3. The finish, the whole
+sign-off run and the project's target scripts have not run on the repaired design, and no sign-off figure comes
+from this run. The figures of release 1.0 (route-14) are of the RTL before the repairs.
