@@ -2,9 +2,11 @@
 # place and route only what changed. It writes the fill stage's database, from which the flow's final report and
 # GDS follow.
 source $::env(SCRIPTS_DIR)/load.tcl
-# MSCH_ECO_FROM=N resumes after round N from its saved database (5_4_eco_roundN.odb), when only what follows that
-# round has changed; the rounds repeat exactly at a fixed thread count. Unset, the ECO starts from the routed database.
-set resume [expr {[info exists ::env(MSCH_ECO_FROM)] ? $::env(MSCH_ECO_FROM) : ""}]
+# One process runs one round (flow/flow.mk runs them in turn): MSCH_ECO_START=N starts after round N from its saved
+# database (5_4_eco_roundN.odb); empty, from the routed database. A process that finds setup, hold and the clock
+# slew met, or the round limit reached, writes the fill stage's result; one that has run a round writes the
+# round's number to 5_4_eco_last.txt instead. The rounds repeat exactly at a fixed thread count.
+set resume [expr {[info exists ::env(MSCH_ECO_START)] ? $::env(MSCH_ECO_START) : ""}]
 if {$resume eq ""} {
   set first_round 1
   set start 5_route.odb
@@ -15,7 +17,7 @@ if {$resume eq ""} {
   set start 5_4_eco_round$resume.odb
   set start_name round$resume
 } else {
-  error "eco: MSCH_ECO_FROM=$resume names no saved round (5_4_eco_round$resume.odb)"
+  error "eco: MSCH_ECO_START=$resume names no saved round (5_4_eco_round$resume.odb)"
 }
 load_design $start 5_route.sdc
 # The constraints as written on the balanced tree, with its port budgets. Reading the flow's constraints again
@@ -49,8 +51,12 @@ utl::info FLW 916 "eco: $tightened tester input delays timed $port_hold_margin p
 # the database file, because extract_parasitics rewrites every wire it reads: on the stock gcd design a routed
 # database went from 5 to 5,844 DRC violations, and the ECO's detailed route then had all of them to mend
 # (OpenROAD issue 11471). Each corner reads the SPEF itself, since one read leaves the fast corner on estimates.
-proc eco_timing {name odb} {
+# A round's SPEF is written by the process that ran the round, after its database, and read by the next.
+proc eco_extract {name odb} {
   set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
+  if {[file exists $spef] && [file mtime $spef] >= [file mtime $odb]} {
+    return $spef
+  }
   set script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
   set out [open $script w]
   puts $out "read_db $odb"
@@ -60,6 +66,10 @@ proc eco_timing {name odb} {
   close $out
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
     >& $::env(LOG_DIR)/5_4_eco_extract_$name.log
+  return $spef
+}
+proc eco_timing {name odb} {
+  set spef [eco_extract $name $odb]
   read_spef -corner slow $spef
   read_spef -corner fast $spef
   report_tns
@@ -246,7 +256,13 @@ for {set round $first_round} {1} {incr round} {
   set result_name round$round
   set result $::env(RESULTS_DIR)/5_4_eco_$result_name.odb
   orfs_write_db $result
-  eco_timing $result_name $result
+  # the round's extraction, which the next process times
+  eco_extract $result_name $result
+  set out [open $::env(RESULTS_DIR)/5_4_eco_last.txt w]
+  puts $out $round
+  close $out
+  utl::info FLW 921 "eco round $round written; the next round starts in a new process"
+  exit
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -114,13 +114,37 @@ MSCH_ECO ?= 1
 export MSCH_ECO
 # The ECO's rounds are kept (5_4_eco_roundN.odb): MSCH_ECO_FROM=N resumes after round N when only what follows it
 # has changed, and is no input of the stage, since the rounds repeat exactly at a fixed thread count.
+# Each round runs in an OpenROAD process of its own, which starts from the last round's saved database
+# (MSCH_ECO_START) and writes 5_4_eco_last.txt; the process that finds nothing left to do, or the round limit
+# reached, writes 6_1_fill.odb. In route-16, a fourth round run in the session of the third stopped in
+# repair_design (RSZ-0074: a global route that reached 13 of a net's 14 pins, on a net that no round had
+# changed); the same round started from the saved third round's database ran without it, at 4 and at 12 threads.
+MSCH_ECO_FROM ?=
 eco: route
 	$(call stamps_refresh)
 ifeq ($(MSCH_ECO),0)
 	$(call orfs_run,fill,do-6_1_fill do-6_1_fill.sdc,6_1_fill.odb,5_route.odb)
 else
 	tclsh scripts/eco_clock_self_test.tcl
-	$(call orfs_run,eco,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,6_1_fill.odb,5_route.odb)
+	@if [ $(FLOW_RESULTS)/6_1_fill.odb -nt $(FLOW_RESULTS)/5_route.odb ]; then \
+	  echo "flow: eco is up to date"; \
+	else \
+	  mkdir -p $(FLOW_WORK); \
+	  from="$(MSCH_ECO_FROM)"; \
+	  for process in 1 2 3 4 5 6 7; do \
+	    log=$(FLOW_WORK)/eco_round$$(( $${from:-0} + 1 )).log; \
+	    echo "flow: eco after $${from:-the routed database}, log $$log"; \
+	    rm -f $(FLOW_RESULTS)/5_4_eco_last.txt; \
+	    MSCH_ECO_START="$$from" TMPDIR=/tmp $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	      RUN_LOG_NAME_STEM=5_4_eco_round$$(( $${from:-0} + 1 )) > $$log 2>&1 || { tail -40 $$log; exit 1; }; \
+	    if [ $(FLOW_RESULTS)/6_1_fill.odb -nt $(FLOW_RESULTS)/5_route.odb ]; then break; fi; \
+	    if [ ! -s $(FLOW_RESULTS)/5_4_eco_last.txt ]; then echo "flow: eco wrote neither a round nor a result"; exit 1; fi; \
+	    from=$$(cat $(FLOW_RESULTS)/5_4_eco_last.txt); \
+	  done; \
+	  if [ ! $(FLOW_RESULTS)/6_1_fill.odb -nt $(FLOW_RESULTS)/5_route.odb ]; then \
+	    echo "flow: eco ended after 7 processes without a result"; exit 1; \
+	  fi; \
+	fi
 endif
 	$(call stamps_record,eco)
 

@@ -62,7 +62,7 @@ with a 10% derate and are estimates.
 | `make place` | synthesis, scan flops and scan-enable tree, floorplan with the clock cluster at the centre, pins, power grid, placement and the sixteen scan chains |
 | `make cts` | clock trees, then timing repair on the saved tree (`flow/cts_repair.tcl`) |
 | `make global-route` | global routing, then slew, setup and hold repair with the router's parasitics and an incremental route (`flow/grt_repair.tcl`) |
-| `make route`, `make eco`, `make final` | detailed routing with fill cells, a timing ECO on the routed database with extracted parasitics, in rounds until setup, hold and the clock slew at TT are met (`flow/eco.tcl`, `flow/eco_clock.tcl`; `MSCH_ECO_FROM=N` resumes after a saved round, `MSCH_ECO=0` takes the routed database on unchanged), and the final report with the GDS |
+| `make route`, `make eco`, `make final` | detailed routing with fill cells, a timing ECO on the routed database with extracted parasitics, in rounds until setup, hold and the clock slew at TT are met (`flow/eco.tcl`, `flow/eco_clock.tcl`; each round in an OpenROAD process of its own, `MSCH_ECO_FROM=N` resumes after a saved round, `MSCH_ECO=0` takes the routed database on unchanged), and the final report with the GDS |
 | `make signoff` | everything above from a clean checkout (or from the results in `FLOW_WORK`), then the whole `signoff run --record` and, beside it, `make targets`, `make idle-power`, `make scan-flush` and `make reset-sim` on the final database and netlist; hours, outside CI. Each flow stage runs at a fixed thread count (`FLOW_CORES_*` in `flow/flow.mk`: 6 to placement, 4 for the tree, 10 for the global route, 12 for the detailed route and the ECO), since placement, the tree and the routers give another layout at another count; `NUM_CORES` sets the sign-off run's |
 | `make targets` | outline and utilization, hold-buffer area, SLVT share, clock skew and insertion per domain, on `ODB` and `SPEF`, into the run record `RECORD` |
 | `make idle-power` | gate-level workload run on `ODB`'s netlist (the `.v` beside it, or `NETLIST`), then idle and full-load power at SS with leakage and clock power apart |
