@@ -140,8 +140,9 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 # of the changed nets is an estimate, so the next round judges them extracted.
 # The clock slew at TT is judged once setup and hold are met, so that the rounds before it stay as they were; a
 # round that moves clock pins repairs timing as any other. route-13's three rounds met timing; a fourth and a fifth
-# round are there for the clock pins and for what moving them costs.
-set rounds 5
+# round are there for the clock pins and for what moving them costs. route-16 met timing in four rounds, and its
+# clock leaf move (flow/eco_clock.tcl) takes a fifth, so a sixth is there for what the move costs.
+set rounds 6
 set result $::env(RESULTS_DIR)/$start
 eco_timing $start_name $result
 set result_name $start_name
@@ -149,9 +150,10 @@ for {set round $first_round} {1} {incr round} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set slow_clock_pins {}
+  set leaf_moves [llength [eco_clock_leaf_pending $block]]
   if {$setup >= 0 && $hold >= $::env(MSCH_ECO_HOLD_MARGIN)} {
     set slow_clock_pins [eco_clock_slew $result_name $result]
-    if {$slow_clock_pins eq ""} {
+    if {$slow_clock_pins eq "" && $leaf_moves == 0} {
       utl::info FLW 911 [format "eco: setup, hold and the clock slew at TT met after %d rounds" [expr {$round - 1}]]
       break
     }
@@ -173,7 +175,7 @@ for {set round $first_round} {1} {incr round} {
   # gcd stopped at once with RSZ-0074 on a net it had not changed.
   grt::have_routes
   global_route -start_incremental
-  set clock_nets [eco_clock_move $block $slow_clock_pins]
+  set clock_nets [concat [eco_clock_move $block $slow_clock_pins] [eco_clock_leaf_move $block]]
   # Slew and capacitance against extracted parasitics: on route-04, 194 pins at SS were over the 320 ps limit once
   # routed, after repair_design at global route had left none.
   repair_design -slew_margin 10 -cap_margin 10 -verbose

@@ -167,3 +167,57 @@ proc eco_clock_move {block pins} {
   }
   return [dict values $nets]
 }
+
+# Leaf buffers that the tree hung far from their driver. On route-16's final database, sign-off's port skew for mclk
+# failed at every corner (66.0 ps at SS against 55.6) on 22 of the back end's read-data registers, all on
+# clkbuf_leaf_36_u_backend.gated_clk at 184 um across: the tree fed that leaf from clkbuf_2_0__f_u_backend.gated_clk
+# at 77 um, a wire of 114 um, while its neighbours at the same depth hang on balance buffers beside them, and the
+# targets script read 100.14 ps of mclk skew (release 1.0: 54.49). Each pair below moves the first leaf's input to
+# the net that feeds the second, a buffer of the same root and depth. The move is made once: a pair whose leaf
+# already shares its neighbour's input is done; a pair that names a missing buffer, buffers of another root or
+# depth, or a neighbour more than 10 um away stops the stage, since the tree is then not the one it was written for.
+set clock_leaf_moves {
+  {clkbuf_leaf_36_u_backend.gated_clk clkbuf_leaf_37_u_backend.gated_clk}
+}
+# The pairs not yet made, after checking each as above.
+proc eco_clock_leaf_pending {block} {
+  set pending {}
+  foreach pair $::clock_leaf_moves {
+    lassign $pair name neighbour_name
+    set leaf [$block findInst $name]
+    set neighbour [$block findInst $neighbour_name]
+    if {$leaf eq "NULL" || $neighbour eq "NULL" || ![eco_clock_buffer $leaf] || ![eco_clock_buffer $neighbour]} {
+      error "eco: clock leaf move $name to $neighbour_name names a buffer that the database does not have"
+    }
+    if {[eco_clock_level $leaf] ne [eco_clock_level $neighbour]} {
+      error "eco: clock leaf move $name to $neighbour_name: [eco_clock_level $leaf] against [eco_clock_level $neighbour]"
+    }
+    lassign [eco_centre $leaf] lx ly
+    lassign [eco_centre $neighbour] nx ny
+    if {abs($lx - $nx) + abs($ly - $ny) > [ord::microns_to_dbu 10]} {
+      error "eco: clock leaf move $name to $neighbour_name: the buffers lie more than 10 um apart"
+    }
+    set from [[$leaf findITerm A] getNet]
+    set to [[$neighbour findITerm A] getNet]
+    if {$from eq "NULL" || $to eq "NULL"} {
+      error "eco: clock leaf move $name to $neighbour_name: an input is not connected"
+    }
+    if {$from ne $to} {
+      lappend pending [list $leaf $from $to]
+    }
+  }
+  return $pending
+}
+# Makes the pending moves and returns the nets whose loads changed.
+proc eco_clock_leaf_move {block} {
+  set nets {}
+  foreach move [eco_clock_leaf_pending $block] {
+    lassign $move leaf from to
+    set iterm [$leaf findITerm A]
+    $iterm disconnect
+    $iterm connect $to
+    lappend nets $from $to
+    utl::info FLW 922 "eco: clock leaf [$leaf getName] from [$from getName] to [$to getName]"
+  }
+  return $nets
+}
