@@ -1,6 +1,6 @@
-=========================================================================
-route-16: the repaired RTL from a clean checkout (in progress)
-=========================================================================
+===============================================
+route-16: the repaired RTL from a clean checkout
+===============================================
 
 The RTL after release 1.0 has four repairs and one change of the queue's pick, each with its bench case: the back
 end keeps ``t_wdata`` for the WRs that wait for data, the ``mclk``-reset recovery waits the largest timing field, the
@@ -190,20 +190,87 @@ resizer's net tree stitching, reached from the buffer-removal move. Rounds 1 and
 setup repair now skips buffer removal (1578896) and the ECO resumed from round 2's database with
 ``MSCH_ECO_FROM=2``. The same warning came again and the round completed.
 
-Round 4 then stopped in its slew repair::
+Round 4, run in the same OpenROAD session as round 3, stopped in its slew repair::
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place13265/Y' and net 'net13264' at grid
     (101175, 59565): found route to 13 pins, expected 14
 
-In ``5_4_eco_round3.odb`` the net has its driver, 14 loads and 16 guides. One load, ``_167618_/B``, is by its name
-one of the cells that round 3 added, so the guide tree that the ECO takes from the database (``grt::have_routes``)
-does not reach a pin that the round connected. This is not yet traced or mended.
+The net is the same in the databases of rounds 2 and 3: driver, 14 loads, 16 guides and the same access points
+(read from ``5_4_eco_round2.odb`` and ``5_4_eco_round3.odb``). No round changed it; an earlier note of this record
+that took ``_167618_/B`` for a cell of round 3 was wrong. The same round 4, started in a new process from
+``5_4_eco_round3.odb`` with the same script up to its slew repair, ran that repair without the error at 4 and at
+12 threads, and did not even visit ``net13264``: found 4 slew violations. The error therefore comes from the
+state that the global router and the resizer keep through a session of several rounds, which was not traced
+further. 812f75c runs each round in an OpenROAD process of its own, from the last round's saved database
+(flow/flow.mk starts the processes in turn; each writes its round's extraction for the next).
 
-State at the record
-===================
+With that, ``MSCH_ECO_FROM=3 make signoff`` resumed in the clone (10:50 UTC):
 
-The run stopped at 09:41 in round 4 with setup 4.20 ps short on the extraction of round 3 (TNS -24.9 ps) and hold
-met (+5.01 ps). Its databases to round 3 are kept in the clone's build folder under /var/cache (``msch-run16``), so
-once the ECO is mended, ``MSCH_ECO_FROM=3 make signoff`` there resumes after round 3. The finish, the whole
-sign-off run and the project's target scripts have not run on the repaired design, and no sign-off figure comes
-from this run. The figures of release 1.0 (route-14) are of the RTL before the repairs.
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair (cells)
+     - Nets routed again
+     - Extracted after the round: setup WNS, TNS, hold WNS (SS)
+   * - 4
+     - 4 slew violations; 19 setup endpoints: 4 buffers, 4 pin swaps; no hold buffer
+     - 19 on changed cells, 27 in all
+     - met (the ECO prints 0.00 for a positive WNS), 0, +5.01 ps
+
+The next process found setup, hold and the clock slew at TT met (51.98 ps at worst over 15,469 register clock
+pins, against the ECO's bound of 55 ps) and wrote the fill stage's database. The finish and the whole sign-off run
+followed (``scripts/signoff_all.sh``, 8 jobs).
+
+First sign-off, at 812f75c
+==========================
+
+``SIGNOFF FAIL msch (not signed off): 26 passed; failed: clocks``. Every other check passed, among them slack (39
+of 39: setup +10.9 ps and hold +0.7 ps at worst), drc, lvs, routing, electrical, gatesim (24 of 24), bench (17 of
+17), crossings, equiv, rtl, mutants, ir and power. ``clocks`` failed its port skew for mclk at every corner::
+
+    fail port_skew/func/SS/mclk: 0.066031 ns (at most 0.05555), u_backend.rob_write_data[34]$_DFFE_PP_/CLK at 0.4942,
+         mean 0.4281; 22 of 599 port registers over
+
+The project's scripts: scan flush 16 of 16 chains, reset simulation passed, idle power 14.15% (limit 15%); the
+targets script missed the mclk and tclk skew, 100.14 ps against 80 (release 1.0: 54.49 and 58.82), with the latest
+mclk sink ``u_backend.rob_write_data[34]`` at 528.3 ps, besides the clock insertion rows that stay pending.
+
+All 22 registers hang on ``clkbuf_leaf_36_u_backend.gated_clk`` at (184.1, 14.4) um. The tree fed that leaf
+directly from ``clkbuf_2_0__f_u_backend.gated_clk`` at (76.8, 20.9) um, a wire of 114 um, while the leaves beside
+it (``clkbuf_leaf_37`` 2.7 um away, ``_38``, ``_39``) hang on balance buffers next to them below
+``clkbuf_2_2__f`` and ``clkbuf_2_3__f``, at the same depth below the back end's clock gate. Of the input wires of all
+clock buffers in the final database (driver to buffer, centre to centre), leaf_36's is the longest but one (the root ``clkbuf_0_rclk_int``'s, 138 um); the next
+leaves are 93 um and below, and their registers pass. 5a5fc82 moves leaf_36's input onto the net that feeds
+``clkbuf_leaf_37`` (``clkbalance_net_4218621``), as a listed move that the ECO makes once and checks (same root and
+depth, neighbour within 10 um; a pair 10 um apart or more stops the stage, seen once on a pair with
+``clkbuf_leaf_14``), and allows a sixth round for what the move costs.
+
+``MSCH_ECO_FROM=4 make signoff`` resumed after round 4 at 5a5fc82 (14:21 UTC); the stamps set the fill stage's
+database and everything after it aside, since the ECO's script had changed, and kept the rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair (cells)
+     - Nets routed again
+     - Detailed route passes
+     - Extracted after the round: setup WNS, hold WNS (SS)
+   * - 5 (to 14:49)
+     - the leaf move; 4 slew violations; 29 endpoints inside the repair's 20 ps margin: 5 resized (4 Vt swaps),
+       2 pin swaps; no hold buffer
+     - 7 on changed cells and the two clock nets, 11 in all
+     - 104, 4, 1, 0
+     - met, +3.60 ps (under the ECO's 5 ps margin)
+   * - 6 (to 15:20)
+     - 10 endpoints inside the margin: 1 resized, 4 pin swaps; 1 hold buffer
+     - 4, 12
+     - 108, 4, 1, 0
+     - met, +5.01 ps
+
+The seventh process found setup, hold and the clock slew at TT met (51.96 ps at worst) and wrote the fill stage's
+database; the finish and the whole sign-off run followed.
+
+``targets-812f75c.csv`` is the targets script's record of the first sign-off's final database (before the leaf
+move).

@@ -24,10 +24,12 @@ Since release 1.0 the RTL has four repairs and one change of the queue's pick, e
 ffeff4f, d96a22c, ae8f6f1, cases 4af47a1 and 46a8831): write data under a change of `t_wdata`, the wait after an
 `mclk` reset, `fclk` resets shorter than an `mclk` period, register writes made while a data domain is in reset, and
 mixed-class page-hit throughput. **The repaired RTL is not signed off yet.** Its layout, run route-16 (9449ee2 to
-1578896, `make signoff` from a clean checkout), routed without violations, and three ECO rounds brought setup to
--4.20 ps on the extraction (TNS -24.9 ps) with hold met. The fourth round stopped on a resizer error in the ECO
-(RSZ-0074, runs/route-16), so the finish and the whole sign-off run have not run on it. Its netlist is 2.7% larger,
-so it fills 52.9% of the frozen core at the floorplan. The layout figures below are route-14's, of the RTL before
+5a5fc82, `make signoff` from a clean checkout), routed without violations, and the ECO met setup, hold and the
+clock slew at TT after four rounds, once each round ran in a process of its own (812f75c). Its first whole
+sign-off run (812f75c) passed every check but `clocks`: port skew for mclk, 66.0 ps against 55.6 at SS on 22
+registers of one clock leaf that the tree fed over 114 um (runs/route-16). 5a5fc82 moves that leaf's input in the
+ECO; the second sign-off run on it had not ended at this record. Its netlist is 2.7% larger, so it fills 52.9% of
+the frozen core at the floorplan. The layout figures below are route-14's, of the RTL before
 the repairs, and the bench figures are of the repaired RTL.
 
 | target | specification | measured | run, commit |
@@ -130,9 +132,8 @@ Closed:
   hand-off views rebuilt and read back with the pin-order check (0 differences).
 
 Open (each with its figure in `signoff/pending`):
-- the repaired RTL's layout and whole sign-off run: route-16 stopped in its fourth ECO round at setup -4.20 ps
-  (extracted, SS) with hold met, on RSZ-0074 in the slew repair (a guide tree that does not reach a pin that round 3
-  connected); once that is mended, `MSCH_ECO_FROM=3 make signoff` resumes it (runs/route-16);
+- the repaired RTL's layout and whole sign-off run: route-16's first sign-off (812f75c) failed `clocks` on mclk port
+  skew behind one far clock leaf, which 5a5fc82 moves; the second run is in the clone of runs/route-16;
 - the ECO's setup repair skips buffer removal because of a resizer crash in route-16's third round (flow/eco.tcl);
 - the repaired RTL fills 52.9% of the frozen core at the floorplan against the plan's 52% (release 1.0: 52.19%),
   because the mapper gives a 2.7% larger netlist for it; the mapper's area script fits 51.3% but misses mclk setup by
