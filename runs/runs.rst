@@ -326,15 +326,15 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - -
      - -
    * - route-16
-     - 9449ee2
-     - the repaired RTL from a clean checkout, speed-mapped netlist at 52.9% starting utilization in the frozen core; detailed route clean in 50 min, three ECO rounds; round 4 stopped on RSZ-0074 (a guide tree short of a new pin)
-     - -4.20 (extracted after ECO round 3, SS); -46.6 after the global route's repair; +7.8 / +11.9 at placement
-     - -24.9 (ECO round 3)
-     - met after ECO round 3 in the ECO's own timing, +5.01 ps
+     - 9449ee2 to 5a5fc82
+     - the repaired RTL from a clean checkout, speed-mapped netlist at 52.9% starting utilization in the frozen core; detailed route clean in 50 min; six ECO rounds (from round 4 each in a process of its own, round 5 moved a clock leaf fed over 114 um); final report and GDS; whole sign-off run SIGNOFF PASS; targets miss mclk and tclk skew (90.42 ps)
+     - +6.0 / +15.1 (sign-off, func SS)
+     - 0
+     - met in both modes at SS, TT and FF, +1.5 ps at shift FF; 10,493 hold buffers (5.18%)
      - 0 (38.71%)
-     - 0 (router)
-     - 97,692 (placement)
-     - 13,375.1 (placement)
+     - 0 (router); sign-off drc met
+     - 111,605
+     - 14,768.8 (sign-off)
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.

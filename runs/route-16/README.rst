@@ -274,3 +274,33 @@ database; the finish and the whole sign-off run followed.
 
 ``targets-812f75c.csv`` is the targets script's record of the first sign-off's final database (before the leaf
 move).
+
+Second sign-off, at 5a5fc82
+===========================
+
+The finish ran from 15:21 and ``scripts/signoff_all.sh`` from about 15:36 to 16:30 UTC (8 jobs; a CI run of
+5c2c695 shared the machine for 12 minutes of it)::
+
+    SIGNOFF PASS msch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup and hold are met in every mode and corner (``timing-summary.txt``, ``worst-paths.txt``): func SS setup
++6.0 ps (mclk, ``be_rd_valid`` to ``u_backend.rob_write_data[36]``, a port path of the moved leaf, whose registers
+now take the clock earlier) and +15.1 ps (fclk); hold +1.5 ps at shift FF on a tester port path
+(``dec_wr_data[73]``) and +5.2 ps at func FF. The port registers' clock spread for mclk is 36.6 ps against 55.6
+(66.0 before the move). Scan flush passed on 16 of 16 chains, the reset simulation passed, and idle power is
+14.17% (limit 15%).
+
+The targets script (``targets.csv``) misses clock skew in mclk and tclk, 90.42 ps against 80, besides clock
+insertion in every domain (mclk 518.59, fclk 504.45, rclk 476.42, tclk 556.08 ps). With leaf_36 moved, the latest
+mclk sinks are the sixteen registers ``u_regs.mclk_config[17]`` to ``[32]`` at 518.2 to 518.6 ps, below
+``clkcluster_3`` at (180.8, 37.1) um; the earliest sink is ``gen_port[2].u_rob.row_data[116]`` at 428.2 ps. The tree
+hangs that cluster's balance chain (``clkbalance_53619116``) on ``clkbuf_1_1_0_u_regs.mclk_config_clock`` at
+(58.5, 36.3) um, a wire of 122.5 um; the rest of the register block's gated branch arrives at 505.7 to 506.5 ps
+(arrivals read per sink from the same timing as the targets script's, in a scratch copy that prints them). The only
+other buffer of that depth, ``clkbuf_1_0_0``, stands beside it at (58.5, 35.8) um, so the listed leaf move has no
+neighbour of that depth to take; a move of this chain is not made, and both skew rows stand in
+``signoff/pending`` with these figures. Release 1.0 (route-14) had mclk 54.49 and tclk 58.82 ps.
+
+``hold-summary.txt``: 10,493 hold buffers (5.18% of the standard-cell area), 824 of them from the ECO; it names
+commit 5c2c695-dirty because the clone's ``runs/signoff.csv`` had been rewritten by the sign-off run, and the
+database is 5a5fc82's. ``layout.png`` is the final database. No ``signoff run --release`` was made.

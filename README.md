@@ -23,14 +23,14 @@ missed and which stays in `signoff/pending`. Timing is at SS with 5% derates and
 Since release 1.0 the RTL has four repairs and one change of the queue's pick, each with its bench case (commits
 ffeff4f, d96a22c, ae8f6f1, cases 4af47a1 and 46a8831): write data under a change of `t_wdata`, the wait after an
 `mclk` reset, `fclk` resets shorter than an `mclk` period, register writes made while a data domain is in reset, and
-mixed-class page-hit throughput. **The repaired RTL is not signed off yet.** Its layout, run route-16 (9449ee2 to
-5a5fc82, `make signoff` from a clean checkout), routed without violations, and the ECO met setup, hold and the
-clock slew at TT after four rounds, once each round ran in a process of its own (812f75c). Its first whole
-sign-off run (812f75c) passed every check but `clocks`: port skew for mclk, 66.0 ps against 55.6 at SS on 22
-registers of one clock leaf that the tree fed over 114 um (runs/route-16). 5a5fc82 moves that leaf's input in the
-ECO; the second sign-off run on it had not ended at this record. Its netlist is 2.7% larger, so it fills 52.9% of
-the frozen core at the floorplan. The layout figures below are route-14's, of the RTL before
-the repairs, and the bench figures are of the repaired RTL.
+mixed-class page-hit throughput. Its layout is run route-16 (9449ee2 to 5a5fc82, `make signoff` from a clean
+checkout, runs/route-16): the ECO met setup, hold and the clock slew at TT after six rounds, each in a process of its
+own, and **the whole sign-off run on its final database gives SIGNOFF PASS (27 checks passed)** at 5a5fc82, with
+setup +6.0 ps at func SS (mclk) and hold +1.5 ps (shift FF). **It is not signed off for clock skew in mclk and tclk**
+(90.42 ps against 80, the targets script; release 1.0: 54.49 and 58.82 ps), nor, as release 1.0, for clock
+insertion; both stand in `signoff/pending` with their cause. Its netlist is 2.7% larger than release 1.0's, so it
+fills 52.9% of the frozen core at the floorplan. The figures below are route-16's unless they name route-14, which is
+release 1.0's RTL.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -38,18 +38,18 @@ the repairs, and the bench figures are of the repaired RTL.
 | idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (7 from port acceptance) | bench `test=idle_hit`, 9449ee2 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved to change no output (`make mutant-proof`) | CI function step, 9449ee2 |
 | bench coverage | 90% of lines and branches | 99.66% of lines, 99.24% of branches | CI function step, 9449ee2 |
-| setup, both modes | met at SS and FF | route-14, whole sign-off run: met in every mode and corner, func SS +15.8 ps (mclk) and +19.5 ps (fclk); route-05 -50.7 ps over 212 | `make signoff` on route-14, 8a32300 |
-| hold, both modes | met at FF | route-14: met in every mode and corner, +5.2 ps at FF; route-05 -26.3 ps over 925 | `make signoff` on route-14, 8a32300 |
-| clock skew per domain | at most 80 ps | route-14, routed and extracted: mclk 54.49, fclk 51.31, rclk 18.34, tclk 58.82 ps over the three trees | `make targets` on route-14, 8a32300 |
-| clock insertion per domain | at most 350 ps | route-14, routed and extracted: mclk 479.61, fclk 479.38, rclk 455.8, tclk 522.44 ps; missed by three attempts, not signed off, see `signoff/pending` | `make targets` on route-14, 8a32300 |
-| hold buffers | within 10% of standard-cell area | route-14 final: 5.47% (10,931; 361 of them from the ECO) | `make targets`, `make hold-summary` on route-14, 8a32300 |
-| SLVT share | at most 32% of cells | route-14 final: 11.15% of cells, 10.62% of area | `make targets` on route-14, 8a32300 |
-| utilization at floorplan | 52% | 52.19% at the start of placement, 57.05% in route-14's final database; the repaired RTL's netlist 52.9% (route-16 floorplan, within the 2-point tolerance) | `make targets` on route-14, 8a32300; route-16, 9449ee2 |
-| die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381.2 um2, 1.5971 | `make targets` on route-14, 8a32300 |
-| cells | about 50,000 (estimate); the limits plan 100,000 | 109,404 logic cells in route-14's final database | `make targets` on route-14, 8a32300 |
+| setup, both modes | met at SS and FF | route-16, whole sign-off run: met in every mode and corner, func SS +6.0 ps (mclk) and +15.1 ps (fclk); route-14 +15.8 and +19.5 ps | `make signoff` on route-16, 5a5fc82; route-14, 8a32300 |
+| hold, both modes | met at FF | route-16: met in every mode and corner, +1.5 ps at shift FF (a tester port path), +5.2 ps at func FF; route-14 +5.2 ps at FF | `make signoff` on route-16, 5a5fc82; route-14, 8a32300 |
+| clock skew per domain | at most 80 ps | route-16, routed and extracted: mclk 90.42 (missed), fclk 76.08, rclk 11.12, tclk 90.42 ps over the three trees (missed), see `signoff/pending`; route-14: 54.49, 51.31, 18.34, 58.82 ps | `make targets` on route-16, 5a5fc82; route-14, 8a32300 |
+| clock insertion per domain | at most 350 ps | route-16, routed and extracted: mclk 518.59, fclk 504.45, rclk 476.42, tclk 556.08 ps; route-14: 479.61, 479.38, 455.8, 522.44 ps; missed, not signed off, see `signoff/pending` | `make targets` on route-16, 5a5fc82; route-14, 8a32300 |
+| hold buffers | within 10% of standard-cell area | route-16 final: 5.18% (10,493; 824 of them from the ECO); route-14 5.47% | `make targets`, `make hold-summary` on route-16, 5a5fc82 |
+| SLVT share | at most 32% of cells | route-16 final: 12.55% of cells, 11.91% of area; route-14 11.15% of cells | `make targets` on route-16, 5a5fc82 |
+| utilization at floorplan | 52% | route-16: 52.9% in the floorplan's count, 53.11% at the start of placement by the targets script (within its 2-point tolerance), 57.63% in the final database; route-14 52.19% at the start of placement | `make targets` on route-16, 5a5fc82; route-14, 8a32300 |
+| die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381.2 um2, 1.5971 | `make targets` on route-16, 5a5fc82 |
+| cells | about 50,000 (estimate); the limits plan 100,000 | 111,605 logic cells in route-16's final database (route-14 109,404) | `make targets` on route-16, 5a5fc82 |
 | global-route overflow | none | none in any run; route-13's ECO rounds routed 1,188, 367 and 105 nets again without violations; route-09 37.60% usage, route-07 37.78%, route-08 37.62%, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-07 to route-09 |
-| idle standard-cell power | at most 15% of full load | route-14 final database: 13.50% (idle 3.98 mW) | `make idle-power` on route-14, 8a32300 |
-| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-14: `signoff run --release` SIGNOFF PASS, 29 checks passed (1afc533); `make signoff` (8a32300) passed all but `clocks`, failed only on its stale pending row (removed); clock slew at TT 48.3 ps against 60 | `signoff run --release` and `make signoff` on route-14 |
+| idle standard-cell power | at most 15% of full load | route-16 final database: 14.17%; route-14 13.50% | `make idle-power` on route-16, 5a5fc82 |
+| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-16: `make signoff` SIGNOFF PASS, 27 checks passed, port skew at mclk registers 36.6 ps against 55.6; route-14: `signoff run --release` SIGNOFF PASS, 29 checks passed (1afc533) | `make signoff` on route-16, 5a5fc82; `signoff run --release` on route-14 |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
 register files as given; their views are typical only, so figures on paths into and out of them rest on that view
@@ -132,14 +132,22 @@ Closed:
   hand-off views rebuilt and read back with the pin-order check (0 differences).
 
 Open (each with its figure in `signoff/pending`):
-- the repaired RTL's layout and whole sign-off run: route-16's first sign-off (812f75c) failed `clocks` on mclk port
-  skew behind one far clock leaf, which 5a5fc82 moves; the second run is in the clone of runs/route-16;
+- clock skew in mclk and tclk on the repaired RTL's layout: 90.42 ps against 80 on route-16 (release 1.0 54.49 and
+  58.82), from one balance chain of the register block's gated branch that the tree fed over 122.5 um
+  (`signoff/pending`); the ECO's listed leaf move mended the first such wire (114 um, 100.14 ps), and this one is not
+  yet moved; no `signoff run --release` was made on route-16;
+- the ECO runs each round in a process of its own: in route-16 a fourth round in the third round's session stopped
+  on RSZ-0074 on a net that no round had changed, which the same round from the saved database did not; the state
+  behind it was not traced;
 - the ECO's setup repair skips buffer removal because of a resizer crash in route-16's third round (flow/eco.tcl);
 - the repaired RTL fills 52.9% of the frozen core at the floorplan against the plan's 52% (release 1.0: 52.19%),
   because the mapper gives a 2.7% larger netlist for it; the mapper's area script fits 51.3% but misses mclk setup by
   102.8 ps at placement;
-- `make signoff` from a clean checkout has not ended: route-15 (06f04e3) repeated route-14's stages byte for byte up
-  to the ECO's third round and was stopped in the fourth by the session's end (runs/route-15);
+- `make signoff` from a clean checkout has not ended in one go: route-15 (06f04e3) repeated route-14's stages byte
+  for byte up to the ECO's third round and was stopped in the fourth by the session's end (runs/route-15); route-16
+  ran from a clean checkout to the ECO's fourth round and was resumed twice after changes to the ECO
+  (`MSCH_ECO_FROM=3` at 812f75c, `MSCH_ECO_FROM=4` at 5a5fc82), so a rebuild with the final scripts is not shown to
+  repeat its database: rounds 1 and 2 ran in one session, before buffer removal was skipped;
 - bench weaknesses: the mixed-class throughput case fails on the RTL before the repair only with read data after
   80 cycles (at 24 cycles that RTL gave 200 in the bench; the stall needs particular start offsets and clock phases);
   the bench's 3 us limit for the ports to open again after a short `fclk` reset is its own choice; the PRE that gives
@@ -155,8 +163,8 @@ Open (each with its figure in `signoff/pending`):
   choice of register;
 - clock insertion: 455.8 to 522.4 ps routed and extracted on route-14 against 350, missed by three attempts and two
   more; the design is not signed off for it;
-- clock skew meets its target routed and extracted (route-14: 18.3 to 58.8 ps), 25 to 30 ps above the trees' own
-  estimate in mclk, fclk and tclk;
+- clock skew met its target on release 1.0's layout (route-14: 18.3 to 58.8 ps, 25 to 30 ps above the trees' own
+  estimate in mclk, fclk and tclk), and misses it in mclk and tclk on route-16 (above);
 - the double-width clock rule: with it, the clock nets above the leaves overflowed M5 and M6 in route-06's global
   route, and it was taken off (runs/route-06);
 - a zero-delay bench cannot show the crossing hazards; `tb/crossing.sh` makes one synchronizer late, outside CI.
