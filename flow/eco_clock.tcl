@@ -176,9 +176,10 @@ proc eco_clock_move {block pins} {
 # the net that feeds the second, a buffer of the same root and depth. The move is made once: a pair whose leaf
 # already shares its neighbour's input is done; a pair that names a missing buffer, buffers of another root or
 # depth, or a neighbour more than 10 um away stops the stage, since the tree is then not the one it was written for.
-set clock_leaf_moves {
-  {clkbuf_leaf_36_u_backend.gated_clk clkbuf_leaf_37_u_backend.gated_clk}
-}
+# The pairs belong to one layout. Route-16's, {clkbuf_leaf_36_u_backend.gated_clk
+# clkbuf_leaf_37_u_backend.gated_clk}, ran at commit 5a5fc82; the current layout's tree is another, and the list
+# holds only pairs read on it.
+set clock_leaf_moves {}
 # The pairs not yet made, after checking each as above.
 proc eco_clock_leaf_pending {block} {
   set pending {}

@@ -272,7 +272,12 @@ module msch_picker
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int other = 0; other < NUM_PORTS; other++) begin
-        port_before[port][other] = 2'(port - int'(first_port)) < 2'(other - int'(first_port));
+        logic [1:0] port_offset;
+        logic [1:0] other_offset;
+        // unsigned distances from first_port, modulo the four ports
+        port_offset = 2'(port) - first_port;
+        other_offset = 2'(other) - first_port;
+        port_before[port][other] = port_offset < other_offset;
       end
     end
   end
