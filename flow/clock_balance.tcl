@@ -49,6 +49,11 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc balance_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # A buffer or inverter of the tree, with a connected output. Each register file's clock pins hang behind an
 # inverter of their own (the register files write and read on the falling edge), so an inverter that drives them is
 # a branch point as a buffer is. The builder's dummy loads, inverters without an output net, are not.
@@ -165,6 +170,82 @@ if {[llength $padding]} {
   remove_buffers {*}$padding
 }
 utl::info FLW 914 "clock_balance: [llength $padding] delay buffers of the tree builder removed"
+
+# Repeaters on far loads. Where flow/clock_reparent.tcl found no nearer driver of the level, the wire stays long,
+# and the router makes it slower than the placement estimate that the passes below read: on route-16's final
+# database the balance chain of sixteen u_regs.mclk_config registers hung on a 122.5 um wire and came 12 ps after
+# the rest of its branch, which set the mclk and tclk skew (90.42 ps against 80). Each buffer or clock gate input
+# more than 60 um from the tree buffer that drives it gets a repeater every 50 um or less on the line between them.
+set repeater_master BUFx8_ASAP7_75t_SL
+set repeater_far [ord::microns_to_dbu 60]
+set repeater_step [ord::microns_to_dbu 50]
+set far_loads {}
+foreach inst [$block getInsts] {
+  if {![tree_cell $inst] || [string match clkport_* [$inst getName]] || [string match clkroot_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {[$net getSigType] ne "CLOCK"} continue
+  lassign [balance_centre $inst] dx dy
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} continue
+    lassign [balance_centre [$iterm getInst]] lx ly
+    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    if {$distance > $repeater_far} {
+      lappend far_loads [list $iterm $inst $dx $dy $lx $ly $distance]
+    }
+  }
+}
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# a repeater's place off the macros, at the nearest edge of one that it falls on
+proc repeater_place {x y} {
+  set margin [ord::microns_to_dbu 2]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $margin}]
+    set y0 [expr {$y0 - $margin}]
+    set x1 [expr {$x1 + $margin}]
+    set y1 [expr {$y1 + $margin}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] shift x y
+  }
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+set repeaters 0
+foreach entry $far_loads {
+  lassign $entry iterm driver dx dy lx ly distance
+  set count [expr {($distance + $repeater_step - 1) / $repeater_step - 1}]
+  set pin $iterm
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set x [expr {$dx + ($lx - $dx) * $index / ($count + 1)}]
+    set y [expr {$dy + ($ly - $dy) * $index / ($count + 1)}]
+    set name clkrepeat_[incr repeaters]
+    insert_buffer -buffer_cell $repeater_master -net [[$pin getNet] getName] -load_pins [list [pin_name $pin]] \
+      -location [repeater_place $x $y] -buffer_name $name -net_name ${name}_net
+    set repeater [[[$pin getNet] getFirstOutput] getInst]
+    if {![string match clkrepeat_* [$repeater getName]]} {
+      error "clock_balance: no repeater ahead of [pin_name $pin]"
+    }
+    [$pin getNet] setSigType CLOCK
+    set pin [$repeater findITerm A]
+  }
+  [$pin getNet] setSigType CLOCK
+  utl::info FLW 923 [format "clock_balance: %s at %.1f um from %s, %d repeaters" [pin_name $iterm] \
+    [ord::dbu_to_microns $distance] [$driver getName] $count]
+}
+utl::info FLW 923 "clock_balance: $repeaters repeaters on [llength $far_loads] far loads"
 
 # Arrivals of the functional clocks: the flow's constraints leave test_mode free, and tclk's latest arrival
 # would stand for every register.
