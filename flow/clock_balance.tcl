@@ -175,9 +175,11 @@ utl::info FLW 914 "clock_balance: [llength $padding] delay buffers of the tree b
 # and the router makes it slower than the placement estimate that the passes below read: on route-16's final
 # database the balance chain of sixteen u_regs.mclk_config registers hung on a 122.5 um wire and came 12 ps after
 # the rest of its branch, which set the mclk and tclk skew (90.42 ps against 80). Each buffer or clock gate input
-# more than 60 um from the tree buffer that drives it gets a repeater every 50 um or less on the line between them.
+# more than 100 um from the tree buffer that drives it gets a repeater every 50 um or less on the line between them.
+# At 60 um, the reparenting bound, route-17's first tree had 102 such loads, and the 110 repeaters raised the
+# balance target from 469.0 to 483.1 ps over the three passes.
 set repeater_master BUFx8_ASAP7_75t_SL
-set repeater_far [ord::microns_to_dbu 60]
+set repeater_far [ord::microns_to_dbu 100]
 set repeater_step [ord::microns_to_dbu 50]
 set far_loads {}
 foreach inst [$block getInsts] {
