@@ -593,7 +593,9 @@ module msch_tb_dram
       end
 
       seen_wr_data = be_wr_data;
-      if (be_wr_valid && inject_now("be_wr_data")) seen_wr_data[0] = !seen_wr_data[0];
+      // The fault flips a bit of every byte of a beat with a strobe set, since a byte written with its strobe low
+      // is not checked
+      if (be_wr_valid && be_wr_strb != 0 && inject_now("be_wr_data")) seen_wr_data = seen_wr_data ^ {32{8'h01}};
       write_data(be_wr_valid, seen_wr_data, be_wr_strb);
       if (be_cmd_valid) begin
         seen_column = be_cmd_col;

@@ -89,6 +89,200 @@
     wait_settled();
   endtask
 
+  // Round robin between ports whose bursts have equal keys. In each tie one
+  // port's command is the last grant, then every port of a set offers one
+  // burst, all accepted at the same fclk edge so that they enter their queues
+  // in the same cycle. A DRAM rule that binds them all alike holds them until
+  // each waits as a legal candidate, and their first commands must then
+  // issue in port order, starting after the port granted last.
+  function automatic string port_name(int port);
+    case (port)
+      0: return "dec";
+      1: return "dsp";
+      2: return "gpu";
+      default: return "cpu";
+    endcase
+  endfunction
+
+  function automatic void check_round_robin(string what, int last, bit [PORTS-1:0] members, int issued [$]);
+    int expected [$];
+    int first;
+    string seen;
+    string wanted;
+    bit wrong;
+
+    for (int step = 1; step <= PORTS; step++) begin
+      if (members[(last + step) % PORTS]) expected.push_back((last + step) % PORTS);
+    end
+    if (inject_now("round_robin") && issued.size() > 1) begin
+      first = issued[0];
+      issued[0] = issued[1];
+      issued[1] = first;
+    end
+
+    seen = "";
+    wanted = "";
+    wrong = issued.size() != expected.size();
+    foreach (expected[index]) begin
+      wanted = {wanted, " ", port_name(expected[index])};
+      if (index < issued.size() && issued[index] != expected[index]) wrong = 1;
+    end
+    foreach (issued[index]) seen = {seen, " ", port_name(issued[index])};
+    $display("round robin: %s after a grant to %s, order%s", what, port_name(last), seen);
+    if (wrong)
+      fail($sformatf("%s with equal keys, %s granted last: issued in the order%s, round robin gives%s",
+                     what, port_name(last), seen, wanted));
+  endfunction
+
+  // The tied requests must be accepted together and sit in their queues,
+  // settled for this many cycles, before the rule that holds them ends
+  function automatic void check_tie_setup(int rids [$], longint allowed, int settle);
+    foreach (rids[index]) begin
+      if (rq_accept_ns[rids[index]] != rq_accept_ns[rids[0]])
+        fail($sformatf("testbench: tied request %0d was accepted at %0.3f ns, request %0d at %0.3f ns",
+                       rids[index], rq_accept_ns[rids[index]], rids[0], rq_accept_ns[rids[0]]));
+    end
+    if (entry_bound(rids[0]) + settle >= allowed)
+      fail($sformatf("testbench: the tied bursts may enter their queues at cycle %0d and need %0d cycles more, but the rule that holds them ends at %0d",
+                     entry_bound(rids[0]), settle, allowed));
+  endfunction
+
+  // Page-hit RDs, held by the write-to-read turnaround after a WR of the
+  // port granted last
+  task automatic round_robin_reads(string what, int last, bit [PORTS-1:0] members, int column, int settle);
+    int write_rid;
+    int rids [$];
+    int issued [$];
+    longint allowed;
+
+    write_rid = plan(last, 1, make_addr(last, 1530, 4 * last + 2, column), 0, 0, 24'd0, 0);
+    wait_issued(write_rid);
+    allowed = after(rq_issue_cycle[write_rid], F_WTR);
+
+    clear_command_log();
+    command_log_active = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (members[port]) rids.push_back(plan(port, 0, make_addr(port, 1530, 4 * port + 2, column + 1), 0, 0, 24'd0, 0));
+    end
+    foreach (rids[index]) wait_issued(rids[index]);
+    command_log_active = 0;
+    check_tie_setup(rids, allowed, settle);
+
+    foreach (log_op[index]) begin
+      if (log_op[index] == OP_RD && log_rid[index] >= rids[0] && log_rid[index] <= rids[rids.size() - 1])
+        issued.push_back(rq_port[log_rid[index]]);
+    end
+    check_round_robin(what, last, members, issued);
+  endtask
+
+  // ACTs to closed banks, held by t_rfcab. The port granted last reads
+  // alone before the refresh, and the set's reads arrive right after the
+  // REFAB.
+  task automatic round_robin_activates(int last, bit [PORTS-1:0] members, int row);
+    int rids [$];
+    int issued [$];
+    int refreshes;
+    int waited;
+    int bound;
+    longint allowed;
+
+    wait_issued(plan(last, 0, make_addr(last, row, 12 + last, 0), 0, 0, 24'd0, 0));
+    refreshes = stat_commands[OP_REFAB];
+    bound = field_high(F_REFI, mclk_cycle) + REFRESH_SLACK;
+    waited = 0;
+    while (stat_commands[OP_REFAB] == refreshes && waited < bound) begin
+      @(posedge mclk);
+      waited++;
+    end
+    if (waited >= bound) fail($sformatf("testbench: no REFAB within %0d cycles", bound));
+    allowed = after(u_dram.last_refab, F_RFCAB);
+
+    clear_command_log();
+    command_log_active = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (members[port]) rids.push_back(plan(port, 0, make_addr(port, row, 10 - 3 * port, 0), 0, 0, 24'd0, 0));
+    end
+    foreach (rids[index]) wait_issued(rids[index]);
+    command_log_active = 0;
+    check_tie_setup(rids, allowed, 3);
+
+    foreach (log_op[index]) begin
+      if (log_op[index] != OP_ACT) continue;
+      for (int port = 0; port < PORTS; port++) begin
+        if (members[port] && log_bank[index] == 10 - 3 * port) issued.push_back(port);
+      end
+    end
+    check_round_robin("ACTs held by t_rfcab", last, members, issued);
+  endtask
+
+  task automatic test_round_robin();
+    logic [31:0] saved_turn;
+    logic [31:0] saved_refresh;
+    logic [31:0] saved_starve;
+    logic [31:0] saved_refresh_timing;
+    int ties;
+    bit [PORTS-1:0] read_sets [7] = '{4'b0011, 4'b0110, 4'b1100, 4'b1001, 4'b0101, 4'b1010, 4'b1111};
+    bit [PORTS-1:0] starved_sets [PORTS] = '{4'b0011, 4'b1111, 4'b0101, 4'b1011};
+    int activate_last [6] = '{1, 2, 3, 0, 1, 2};
+    bit [PORTS-1:0] activate_sets [6] = '{4'b0110, 4'b0101, 4'b1111, 4'b1010, 4'b1001, 4'b1011};
+
+    saved_turn = reg_shadow[REG_TIMING_TURN];
+    saved_refresh = reg_shadow[REG_REFRESH];
+    saved_starve = reg_shadow[REG_STARVE];
+    saved_refresh_timing = reg_shadow[REG_TIMING_REF];
+    set_register(REG_REFRESH, refresh_value(3510, 0, 0));
+    set_register(REG_STARVE, 32'd0);
+    set_register(REG_PAGE, 32'd0);
+    set_register(REG_TIMING_TURN, turn_with_wtr(24));
+    wait_settled();
+
+    // one open row per port
+    for (int port = 0; port < PORTS; port++) void'(plan(port, 0, make_addr(port, 1530, 4 * port + 2, 0), 0, 0, 24'd0, 0));
+    wait_drained();
+
+    // page hits after a grant to each port, of every pair and of all four
+    ties = 0;
+    for (int last = 0; last < PORTS; last++) begin
+      foreach (read_sets[index]) begin
+        round_robin_reads("page-hit RDs", last, read_sets[index], 2 * (ties % 31) + 2, 3);
+        ties++;
+      end
+    end
+
+    // Starved page hits. A limit of one unit trips within 32 cycles of
+    // queue entry, and the turnaround is long enough for every burst of the
+    // set to be past it.
+    set_register(REG_STARVE, 32'h0101_0101);
+    set_register(REG_TIMING_TURN, turn_with_wtr(56));
+    wait_settled();
+    for (int last = 0; last < PORTS; last++) begin
+      round_robin_reads("starved page-hit RDs", last, starved_sets[last], 2 * (ties % 31) + 2, 16 * 2 + 3);
+      ties++;
+    end
+
+    // ACTs after all-bank refreshes
+    set_register(REG_STARVE, 32'd0);
+    set_register(REG_TIMING_TURN, saved_turn);
+    set_register(REG_TIMING_REF, (saved_refresh_timing & 32'hFFFF_FC00) | 32'd24);
+    set_register(REG_REFRESH, refresh_value(128, 0, 1));
+    wait_settled();
+    foreach (activate_last[index]) begin
+      round_robin_activates(activate_last[index], activate_sets[index], 1540 + index);
+      ties++;
+    end
+    wait_drained();
+
+    // Refresh stays enabled while t_refi is restored. Clearing the enable
+    // may drop the REFAB after its PREA, and the DRAM model would then take
+    // the next ACT for one between a refresh PREA and its REFAB. t_refi goes
+    // back before t_rfcab so that it stays the longer of the two.
+    set_register(REG_REFRESH, saved_refresh);
+    set_register(REG_TIMING_REF, saved_refresh_timing);
+    set_register(REG_STARVE, saved_starve);
+    wait_settled();
+    $display("round robin: %0d ties checked", ties);
+  endtask
+
   // Closed-page policy with a single page hit per bank. One request of eight
   // bursts, a line of one burst each in eight banks, fills an empty queue
   // entry by entry. The turnaround after a WR holds the RDs back past tRAS of
