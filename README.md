@@ -153,6 +153,11 @@ Open (each with its figure in `signoff/pending`):
   the bench's 3 us limit for the ports to open again after a short `fclk` reset is its own choice; the PRE that gives
   way to its own port's page hits is barely exercised (no case separates it from plain arrival order); the reset
   request's extra round trip against a stale echo is reasoned through but not reached on purpose in simulation;
+  the round-robin case (`test_round_robin`) infers equal ages, starvation and common legality from acceptance times
+  and timing margins rather than seeing them inside the block, covers three-port ties only twice, checks starved
+  ties at one starvation limit and ACT ties without starvation, and has no ties between WRs or between PREs; it
+  restores the refresh setting without clearing its enable, because the bench's DRAM model fails an ACT after a PREA
+  whose REFAB was dropped when refresh was turned off, which the specification allows;
 - on release 1.0's RTL the P2 loop meets setup after the ECO's rounds (+15.8 ps at SS on route-14), but only there: the global route's
   repair left -11.0 ps and the routed, extracted design -45.12 ps before the ECO. On route-12 the estimate's layer
   values hold within 6% against the extraction, and the gap on the P2 paths (39.7 ps on average) lies in their nets'
