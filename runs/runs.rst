@@ -335,6 +335,18 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - 0 (router); sign-off drc met
      - 111,605
      - 14,768.8 (sign-off)
+   * - route-17
+     - 7f0003a to b204a58
+     - the tie-order repair from a clean checkout in one go (the tree stage run twice, first with repeaters beyond 60 um,
+       then beyond 100 um); detailed route clean after 14 passes; two ECO rounds; whole sign-off run SIGNOFF PASS;
+       clock skew met in every domain (62.87 ps at worst)
+     - +5.5 / +10.4 (sign-off, func SS)
+     - 0
+     - met in both modes at SS, TT and FF, +5.0 ps at FF; 12,602 hold buffers (6.16%)
+     - 0 (38.37%)
+     - 0 (router); sign-off drc met
+     - 113,370
+     - 14,911.5 (sign-off)
 
 Each run above has a record of its own name in this folder, with the tool's lines, the diagnosis and a picture
 where it was placed.

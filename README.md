@@ -6,9 +6,9 @@ bursts, queues them per port and issues one DRAM command per 900 MHz memory-cloc
 engine, between ports by QoS class, then page hits, then age, each port offering its own bursts in arrival order. Write data waits in a shared write buffer and read data returns through
 a reorder buffer per port. It is built flat in ASAP7 as one level, `msch`, with 21 SRAM macros.
 
-![The routed layout of run route-14](runs/route-14/layout-small.png)
+![The routed layout of run route-17](runs/route-17/layout-small.png)
 
-The routed and filled layout of run route-14 (flow of 8a32300, release 1.0's RTL) after its four ECO rounds: the reorder buffers' register
+The routed and filled layout of run route-17 (flow of b204a58) after its two ECO rounds: the reorder buffers' register
 files in a row under the initiator ports at the north edge, the write buffer's at the south edge, and the clock ports
 at mid-south and mid-north. The picture is the final database drawn by flow/picture.tcl and scaled to 550 pixels.
 
@@ -20,36 +20,37 @@ check passed but `clocks`, which failed only on a pending row with nothing left 
 is **not signed off for clock insertion** (455.8 to 522.4 ps against 350 in every domain), which three attempts
 missed and which stays in `signoff/pending`. Timing is at SS with 5% derates and the specification's uncertainties.
 
-Since release 1.0 the RTL has four repairs and one change of the queue's pick, each with its bench case (commits
-ffeff4f, d96a22c, ae8f6f1, cases 4af47a1 and 46a8831): write data under a change of `t_wdata`, the wait after an
-`mclk` reset, `fclk` resets shorter than an `mclk` period, register writes made while a data domain is in reset, and
-mixed-class page-hit throughput. Its layout is run route-16 (9449ee2 to 5a5fc82, `make signoff` from a clean
-checkout, runs/route-16): the ECO met setup, hold and the clock slew at TT after six rounds, each in a process of its
-own, and **the whole sign-off run on its final database gives SIGNOFF PASS (27 checks passed)** at 5a5fc82, with
-setup +6.0 ps at func SS (mclk) and hold +1.5 ps (shift FF). **It is not signed off for clock skew in mclk and tclk**
-(90.42 ps against 80, the targets script; release 1.0: 54.49 and 58.82 ps), nor, as release 1.0, for clock
-insertion; both stand in `signoff/pending` with their cause. Its netlist is 2.7% larger than release 1.0's, so it
-fills 52.9% of the frozen core at the floorplan. The figures below are route-16's unless they name route-14, which is
-release 1.0's RTL.
+Since release 1.0 the RTL has five repairs and one change of the queue's pick, each with its bench case (commits
+ffeff4f, d96a22c, ae8f6f1 and 7f0003a, cases 4af47a1, 46a8831 and 204a9d8): write data under a change of `t_wdata`,
+the wait after an `mclk` reset, `fclk` resets shorter than an `mclk` period, register writes made while a data
+domain is in reset, mixed-class page-hit throughput, and the round-robin order of ports whose bursts tie. Its layout
+is run route-17 (b204a58, `make signoff` from a clean checkout in one go, runs/route-17), which also puts repeaters
+on the clock tree's wires over 100 um. The ECO met setup, hold and the clock slew at TT after two rounds, and **the
+whole sign-off run on its final database gives SIGNOFF PASS (27 checks passed)**, with setup +5.5 ps at func SS
+(mclk) and hold +5.0 ps (func and shift FF). Clock skew is met in every domain (62.87 ps at worst). As on release 1.0,
+the design is **not signed off for clock insertion** (435.1 to 517.8 ps against 350, each domain below release
+1.0's), which stands in `signoff/pending`. Its netlist is 2.7% larger than release 1.0's, so it fills 53.0% of the
+frozen core at the floorplan. The figures below are route-17's unless they name route-14, which is release 1.0's
+layout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| page-hit read throughput, two ports | at most 200 cycles per 100 bursts | 200; also 200 with classes mixed within each port, read data in order after 24 and after 80 cycles | bench `test=workload` and `test=starve`, 9449ee2 |
-| idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (7 from port acceptance) | bench `test=idle_hit`, 9449ee2 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved to change no output (`make mutant-proof`) | CI function step, 9449ee2 |
-| bench coverage | 90% of lines and branches | 99.66% of lines, 99.24% of branches | CI function step, 9449ee2 |
-| setup, both modes | met at SS and FF | route-16, whole sign-off run: met in every mode and corner, func SS +6.0 ps (mclk) and +15.1 ps (fclk); route-14 +15.8 and +19.5 ps | `make signoff` on route-16, 5a5fc82; route-14, 8a32300 |
-| hold, both modes | met at FF | route-16: met in every mode and corner, +1.5 ps at shift FF (a tester port path), +5.2 ps at func FF; route-14 +5.2 ps at FF | `make signoff` on route-16, 5a5fc82; route-14, 8a32300 |
-| clock skew per domain | at most 80 ps | route-16, routed and extracted: mclk 90.42 (missed), fclk 76.08, rclk 11.12, tclk 90.42 ps over the three trees (missed), see `signoff/pending`; route-14: 54.49, 51.31, 18.34, 58.82 ps | `make targets` on route-16, 5a5fc82; route-14, 8a32300 |
-| clock insertion per domain | at most 350 ps | route-16, routed and extracted: mclk 518.59, fclk 504.45, rclk 476.42, tclk 556.08 ps; route-14: 479.61, 479.38, 455.8, 522.44 ps; missed, not signed off, see `signoff/pending` | `make targets` on route-16, 5a5fc82; route-14, 8a32300 |
-| hold buffers | within 10% of standard-cell area | route-16 final: 5.18% (10,493; 824 of them from the ECO); route-14 5.47% | `make targets`, `make hold-summary` on route-16, 5a5fc82 |
-| SLVT share | at most 32% of cells | route-16 final: 12.55% of cells, 11.91% of area; route-14 11.15% of cells | `make targets` on route-16, 5a5fc82 |
-| utilization at floorplan | 52% | route-16: 52.9% in the floorplan's count, 53.11% at the start of placement by the targets script (within its 2-point tolerance), 57.63% in the final database; route-14 52.19% at the start of placement | `make targets` on route-16, 5a5fc82; route-14, 8a32300 |
-| die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381.2 um2, 1.5971 | `make targets` on route-16, 5a5fc82 |
-| cells | about 50,000 (estimate); the limits plan 100,000 | 111,605 logic cells in route-16's final database (route-14 109,404) | `make targets` on route-16, 5a5fc82 |
-| global-route overflow | none | none in any run; route-13's ECO rounds routed 1,188, 367 and 105 nets again without violations; route-09 37.60% usage, route-07 37.78%, route-08 37.62%, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-07 to route-09 |
-| idle standard-cell power | at most 15% of full load | route-16 final database: 14.17%; route-14 13.50% | `make idle-power` on route-16, 5a5fc82 |
-| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-16: `make signoff` SIGNOFF PASS, 27 checks passed, port skew at mclk registers 36.6 ps against 55.6; route-14: `signoff run --release` SIGNOFF PASS, 29 checks passed (1afc533) | `make signoff` on route-16, 5a5fc82; `signoff run --release` on route-14 |
+| page-hit read throughput, two ports | at most 200 cycles per 100 bursts | 200; also 200 with classes mixed within each port, read data in order after 24 and after 80 cycles | bench `test=workload` and `test=starve`, whole sign-off run on route-17, b204a58 |
+| idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (7 from port acceptance) | bench `test=idle_hit`, whole sign-off run on route-17, b204a58 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved to change no output (`make mutant-proof`) | whole sign-off run on route-17, b204a58; `signoff run --only` at 204a9d8 |
+| bench coverage | 90% of lines and branches | 99.66% of lines, 99.24% of branches | whole sign-off run on route-17, b204a58; `signoff run --only` at 204a9d8 |
+| setup, both modes | met at SS and FF | route-17, whole sign-off run: met in every mode and corner, func SS +5.5 ps (mclk) and +10.4 ps (fclk); route-14 +15.8 and +19.5 ps | `make signoff` on route-17, b204a58; route-14, 8a32300 |
+| hold, both modes | met at FF | route-17: met in every mode and corner, +5.0 ps at func and shift FF; route-14 +5.2 ps at FF | `make signoff` on route-17, b204a58; route-14, 8a32300 |
+| clock skew per domain | at most 80 ps | route-17, routed and extracted: mclk 62.87, fclk 42.5, rclk 6.13, tclk 62.87 ps over the three trees; route-14: 54.49, 51.31, 18.34, 58.82 ps | `make targets` on route-17, b204a58; route-14, 8a32300 |
+| clock insertion per domain | at most 350 ps | route-17, routed and extracted: mclk 476.91, fclk 469.0, rclk 435.14, tclk 517.75 ps; route-14: 479.61, 479.38, 455.8, 522.44 ps; missed, not signed off, see `signoff/pending` | `make targets` on route-17, b204a58; route-14, 8a32300 |
+| hold buffers | within 10% of standard-cell area | route-17 final: 6.16% (12,602; 368 of them from the ECO); route-14 5.47% | `make targets`, `make hold-summary` on route-17, b204a58 |
+| SLVT share | at most 32% of cells | route-17 final: 12.05% of cells, 11.51% of area; route-14 11.15% of cells | `make targets` on route-17, b204a58 |
+| utilization at floorplan | 52% | route-17: 53.0% in the floorplan's count, 53.16% at the start of placement by the targets script (within its 2-point tolerance), 58.04% in the final database; route-14 52.19% at the start of placement | `make targets` on route-17, b204a58; route-14, 8a32300 |
+| die area, core aspect | at most 36,400 um2, 1.58 to 1.62 (frozen outline) | 36,381.2 um2, 1.5971 | `make targets` on route-17, b204a58 |
+| cells | about 50,000 (estimate); the limits plan 100,000 | 113,370 logic cells in route-17's final database (route-14 109,404) | `make targets` on route-17, b204a58 |
+| global-route overflow | none | none in any run (route-17 38.37% usage); route-13's ECO rounds routed 1,188, 367 and 105 nets again without violations; route-09 37.60% usage, route-07 37.78%, route-08 37.62%, route-05 37.6%; route-05's detailed route ended without violations after eight passes (2 h 58 min on 12 threads) | route-05, route-07 to route-09 |
+| idle standard-cell power | at most 15% of full load | route-17 final database: 13.97%; route-14 13.50% | `make idle-power` on route-17, b204a58 |
+| whole sign-off, both modes, SS TT FF | SIGNOFF PASS | route-17: `make signoff` SIGNOFF PASS, 27 checks passed, port skew at mclk registers 31.5 ps against 55.6; route-14: `signoff run --release` SIGNOFF PASS, 29 checks passed (1afc533) | `make signoff` on route-17, b204a58; `signoff run --release` on route-14 |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The flow takes the kit's two-clock
 register files as given; their views are typical only, so figures on paths into and out of them rest on that view
@@ -99,9 +100,9 @@ Tcl (`tclsh`) and, for `make model`, Rumur. `.ci/run` checks that they are prese
 ## Status
 
 RTL freeze: commit d8c8bdf. From there on an RTL change needs a reason from a report, a review or a failing test,
-and coverage runs in CI (it has run there since a568ece). The repairs after release 1.0 (ffeff4f, d96a22c, ae8f6f1)
-each have a bench case that fails on the RTL before them (4af47a1; 46a8831 adds cases for two mutants that survived
-them).
+and coverage runs in CI (it has run there since a568ece). The repairs after release 1.0 (ffeff4f, d96a22c, ae8f6f1,
+7f0003a) each have a bench case that fails on the RTL before them (4af47a1 and 204a9d8; 46a8831 adds cases for two
+mutants that survived them).
 
 Closed:
 - the interface and the specification (`doc/`), the review table with R1 to R13 and S1 to S5, the Murphi models;
@@ -117,7 +118,9 @@ Closed:
 - route-05's slow mclk branch: the flow clusters the small gated nets that the tree builder leaves unclustered
   (10.7 ps of clock slew at the two outlying registers on route-06's tree, against 347 ps routed on route-05);
 - the far loads of the builder's H-tree: each load more than 60 um from its driver moves to the nearest driver of its
-  level (route-06's global route had missed hold behind a leaf 118 um from its branch buffer, runs/cts-05);
+  level (route-06's global route had missed hold behind a leaf 118 um from its branch buffer, runs/cts-05), and a
+  buffer or gate input still more than 100 um away gets repeaters every 50 um or less (route-16's skew miss of
+  90.42 ps came from such a wire; route-17 has 16 repeaters on 8 wires and meets the skew in every domain);
 - the project's own scripts for the targets that sign-off does not measure (`doc/targets.rst`), the four-state
   reset simulation, the estimate-gap measurement and the hand-off summaries, each with a bad case that it is seen
   to fail on;
@@ -129,25 +132,25 @@ Closed:
 
 - on route-14's final database: `signoff run --release` SIGNOFF PASS (release 1.0, 1afc533), including the clock
   slew at TT (48.3 ps against 60), fixed by the ECO's clock step that moved three far sinks of one leaf;
-  hand-off views rebuilt and read back with the pin-order check (0 differences).
+  hand-off views rebuilt and read back with the pin-order check (0 differences);
+- route-17, the layout of the RTL with every repair after release 1.0: `make signoff` from a clean checkout ran in
+  one go (b204a58) and the whole sign-off run gave SIGNOFF PASS (27 checks), with clock skew met in every domain.
+  Route-17's ECO needed no listed clock leaf move. The move that route-16 needed stays in `flow/eco_clock.tcl`
+  (`clock_leaf_moves`, empty now) and runs, with route-16's pair, at commit 5a5fc82.
 
 Open (each with its figure in `signoff/pending`):
-- clock skew in mclk and tclk on the repaired RTL's layout: 90.42 ps against 80 on route-16 (release 1.0 54.49 and
-  58.82), from one balance chain of the register block's gated branch that the tree fed over 122.5 um
-  (`signoff/pending`); the ECO's listed leaf move mended the first such wire (114 um, 100.14 ps), and this one is not
-  yet moved; no `signoff run --release` was made on route-16;
 - the ECO runs each round in a process of its own: in route-16 a fourth round in the third round's session stopped
   on RSZ-0074 on a net that no round had changed, which the same round from the saved database did not; the state
   behind it was not traced;
 - the ECO's setup repair skips buffer removal because of a resizer crash in route-16's third round (flow/eco.tcl);
-- the repaired RTL fills 52.9% of the frozen core at the floorplan against the plan's 52% (release 1.0: 52.19%),
-  because the mapper gives a 2.7% larger netlist for it; the mapper's area script fits 51.3% but misses mclk setup by
-  102.8 ps at placement;
-- `make signoff` from a clean checkout has not ended in one go: route-15 (06f04e3) repeated route-14's stages byte
-  for byte up to the ECO's third round and was stopped in the fourth by the session's end (runs/route-15); route-16
-  ran from a clean checkout to the ECO's fourth round and was resumed twice after changes to the ECO
-  (`MSCH_ECO_FROM=3` at 812f75c, `MSCH_ECO_FROM=4` at 5a5fc82), so a rebuild with the final scripts is not shown to
-  repeat its database: rounds 1 and 2 ran in one session, before buffer removal was skipped;
+- the repaired RTL fills 53.0% of the frozen core at the floorplan against the plan's 52% (release 1.0: 52.19%),
+  because the mapper gives a 2.7% larger netlist for it (route-16); the mapper's area script fits 51.3% but misses
+  mclk setup by 102.8 ps at placement;
+- route-17's clock tree stage ran twice: the first start, with repeaters beyond 60 um, was stopped during its
+  balance passes, and the stage was run again from the kept placement with the 100 um bound; `make signoff` then
+  ran to the end without a stop, but a second clean rebuild has not been shown to repeat route-17's database;
+- route-17 has less setup margin than release 1.0 (+5.5 and +10.4 ps at func SS against +15.8 and +19.5) and more
+  hold buffers (6.16% against 5.47%), both within their targets; its idle power is 13.97% (release 1.0 13.50%);
 - bench weaknesses: the mixed-class throughput case fails on the RTL before the repair only with read data after
   80 cycles (at 24 cycles that RTL gave 200 in the bench; the stall needs particular start offsets and clock phases);
   the bench's 3 us limit for the ports to open again after a short `fclk` reset is its own choice; the PRE that gives
@@ -166,10 +169,8 @@ Open (each with its figure in `signoff/pending`):
 - the ECO's hold on the tester's port paths rests on a 10 ps margin in its own session, set from route-12's measured
   7.75 ps between the flow's and sign-off's reference registers at FF (flow/eco.tcl), not on sign-off's own
   choice of register;
-- clock insertion: 455.8 to 522.4 ps routed and extracted on route-14 against 350, missed by three attempts and two
-  more; the design is not signed off for it;
-- clock skew met its target on release 1.0's layout (route-14: 18.3 to 58.8 ps, 25 to 30 ps above the trees' own
-  estimate in mclk, fclk and tclk), and misses it in mclk and tclk on route-16 (above);
+- clock insertion: 435.1 to 517.8 ps routed and extracted on route-17 (route-14: 455.8 to 522.4 ps) against 350,
+  missed by three attempts and three more; the design is not signed off for it;
 - the double-width clock rule: with it, the clock nets above the leaves overflowed M5 and M6 in route-06's global
   route, and it was taken off (runs/route-06);
 - a zero-delay bench cannot show the crossing hazards; `tb/crossing.sh` makes one synchronizer late, outside CI.
