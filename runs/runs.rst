@@ -337,7 +337,7 @@ standard-cell area without taps and macros. A dash means that the stage did not 
      - 14,768.8 (sign-off)
    * - route-17
      - 7f0003a to b204a58
-     - the tie-order repair from a clean checkout in one go (the tree stage run twice, first with repeaters beyond 60 um,
+     - the tie-order repair from a clean checkout (the tree stage run twice, first with repeaters beyond 60 um,
        then beyond 100 um); detailed route clean after 14 passes; two ECO rounds; whole sign-off run SIGNOFF PASS;
        clock skew met in every domain (62.87 ps at worst)
      - +5.5 / +10.4 (sign-off, func SS)

@@ -24,7 +24,7 @@ Since release 1.0 the RTL has five repairs and one change of the queue's pick, e
 ffeff4f, d96a22c, ae8f6f1 and 7f0003a, cases 4af47a1, 46a8831 and 204a9d8): write data under a change of `t_wdata`,
 the wait after an `mclk` reset, `fclk` resets shorter than an `mclk` period, register writes made while a data
 domain is in reset, mixed-class page-hit throughput, and the round-robin order of ports whose bursts tie. Its layout
-is run route-17 (b204a58, `make signoff` from a clean checkout in one go, runs/route-17), which also puts repeaters
+is run route-17 (b204a58, `make signoff` from a clean checkout, restarted once at the clock tree, runs/route-17), which also puts repeaters
 on the clock tree's wires over 100 um. The ECO met setup, hold and the clock slew at TT after two rounds, and **the
 whole sign-off run on its final database gives SIGNOFF PASS (27 checks passed)**, with setup +5.5 ps at func SS
 (mclk) and hold +5.0 ps (func and shift FF). Clock skew is met in every domain (62.87 ps at worst). As on release 1.0,
@@ -133,8 +133,9 @@ Closed:
 - on route-14's final database: `signoff run --release` SIGNOFF PASS (release 1.0, 1afc533), including the clock
   slew at TT (48.3 ps against 60), fixed by the ECO's clock step that moved three far sinks of one leaf;
   hand-off views rebuilt and read back with the pin-order check (0 differences);
-- route-17, the layout of the RTL with every repair after release 1.0: `make signoff` from a clean checkout ran in
-  one go (b204a58) and the whole sign-off run gave SIGNOFF PASS (27 checks), with clock skew met in every domain.
+- route-17, the layout of the RTL with every repair after release 1.0: `make signoff` from a clean checkout ran to
+  the end at b204a58, from the kept placement after one restart of the tree stage, and the whole sign-off run gave
+  SIGNOFF PASS (27 checks), with clock skew met in every domain.
   Route-17's ECO needed no listed clock leaf move. The move that route-16 needed stays in `flow/eco_clock.tcl`
   (`clock_leaf_moves`, empty now) and runs, with route-16's pair, at commit 5a5fc82.
 
