@@ -8,7 +8,7 @@ the controller's timing engine, and the register port and the test pins on its w
 onto its top straps. Its ports, protocols and registers are specified in *Ootype-MSCH ports and registers*, and its
 design in *Ootype-MSCH specification*.
 
-The figures below come from run route-14 (flow of commit 8a32300) and the whole sign-off run on its final database,
+The figures below come from run route-17 (flow of commit b204a58) and the whole sign-off run on its final database,
 except where a section names another run. The block is not signed off, and what is still open is listed at the end.
 
 Outline and orientation
@@ -20,7 +20,7 @@ interfaces to other sides. A placement turned by 90 degrees is not possible, bec
 on the vertical layers M5 and M7, the west pins on the horizontal layers M4 and M6, and the supply straps would
 cross the chip's own.
 
-Signals use M1 to M7 inside the block, and the LEF abstract obstructs M1 to M7 over the whole die except a 2.15 um
+Signals use M1 to M7 inside the block, and the LEF abstract obstructs M1 to M7 over the whole die except a 1.95 um
 strip along the east edge, which holds no shape. M8 and M9 hold nothing but the supply straps, which are pins, so the
 abstract leaves the space between them free.
 
@@ -99,7 +99,7 @@ tree must therefore reach the block's clock port earlier than its own registers 
 arrival below. The Liberty models carry the spread of the block's sinks as clock-tree arcs, which a clock-tree
 tool can balance against.
 
-.. list-table:: Clock arrival inside the block, extracted, route-14 (ps)
+.. list-table:: Clock arrival inside the block, extracted, route-17 (ps)
    :header-rows: 1
 
    * - Clock
@@ -107,27 +107,28 @@ tool can balance against.
      - Latest sink at SS
      - Skew at SS
    * - ``mclk``
-     - 418.4 / 319.9 / 267.1
-     - 479.6
-     - 54.5
+     - 413.7 / 316.0 / 263.9
+     - 476.9
+     - 62.9
    * - ``fclk``
-     - 418.8 / 317.6 / 261.9
-     - 479.4
-     - 51.3
+     - 418.7 / 319.3 / 264.0
+     - 469.0
+     - 42.5
    * - ``rclk``
-     - 415.2 / 320.5 / 267.9
-     - 455.8
-     - 18.3
+     - 402.6 / 310.5 / 259.4
+     - 435.1
+     - 6.1
    * - ``tclk`` (shift)
-     - 457.7 / 347.7 / 288.6
-     - 522.4
-     - 58.8
+     - 456.0 / 346.7 / 288.0
+     - 517.8
+     - 62.9
 
-The mean arrivals are those of the timing summary (``runs/route-14/timing-summary.txt``), the latest sink and the
+The mean arrivals are those of the timing summary (``runs/route-17/timing-summary.txt``), the latest sink and the
 skew those of ``make targets`` over all sinks, ``tclk`` over the three trees. The specification allows 350 ps of
-insertion and 80 ps of skew per domain, and the plan budgets 340 ps. route-14's trees meet the skew and miss the
-insertion in every domain (see `Open items`_), so the chip's tree must reach the block's clock ports about 420 ps
-(SS) ahead of its own registers on the same interface, and its balancing must be taken from the final views.
+insertion and 80 ps of skew per domain, and the plan budgets 340 ps. route-17's trees meet the skew and miss the
+insertion in every domain (see `Open items`_), so the chip's tree must reach the block's functional clock ports
+403 to 419 ps (SS) ahead of its own registers on the same interface, and its balancing must be taken from the final
+views.
 
 Port budgets
 ============
@@ -170,11 +171,11 @@ The block assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each o
 uncertainty (300 ps on ``rclk``) and 10 ps of hold uncertainty. Every output comes from a register, and no output
 depends combinationally on an input. The resets are bounded inside by one ``mclk`` period and have no hold check.
 
-In route-14 every port met its budget at every corner. The outputs kept at least 73.9 ps of setup (``fclk`` at SS)
-and 41.2 ps of hold (shift at FF); the endpoints behind inputs kept at least 19.5 ps of setup (``fclk`` at SS) and
-6.8 ps of hold (shift at FF). The port registers spread at most 28.8 ps (``mclk``), 27.1 ps (``fclk``) and 10.7 ps
+In route-17 every port met its budget at every corner. The outputs kept at least 96.0 ps of setup (``mclk`` at SS)
+and 47.1 ps of hold (shift at FF), and the endpoints behind inputs at least 10.4 ps of setup (``fclk`` at SS) and
+20.3 ps of hold (shift at FF). The port registers spread at most 31.5 ps (``mclk``), 23.1 ps (``fclk``) and 3.7 ps
 (``rclk``) from their mean arrival at SS, against 55.6, 62.5 and 500 ps allowed. The file
-``runs/route-14/timing-summary.txt`` has every figure per mode, corner and clock.
+``runs/route-17/timing-summary.txt`` has every figure per mode, corner and clock.
 
 Resets
 ======
@@ -270,19 +271,21 @@ bump centres are at:
 The specification limits static drop to 3% of 0.63 V, 18.9 mV per rail. The block is one flat level and takes the
 whole limit from the bumps down, so the chip must land its bumps at these places straight onto the straps. A
 chip-level grid between bump and block, or a wider bump pitch, adds drop that this budget does not hold. Sign-off
-read 2.56% on ``VDD`` (16.1 mV, at a reorder-buffer register file of port 0) and 2.75% on ``VSS`` (17.3 mV, at
-another) for route-14, with 3 mW assumed per register file. The plan estimates about 155 mA per rail at full load.
+read 2.65% on ``VDD`` (16.7 mV, at a reorder-buffer register file of port 0) and 2.85% on ``VSS`` (17.9 mV, at
+another of port 0) for route-17, with 3 mW assumed per register file. The plan estimates about 155 mA per rail at
+full load.
 
 Scan
 ====
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. In route-14, chains 0
-to 14 hold 962 scan flops each and chain 15 holds 963, 15,393 in all (``make scan-flush`` on its final netlist). A
-lockup latch sits wherever a chain passes from one clock tree to another: two in route-14, ``scan_lockup_6_0`` in
-chain 6 and ``scan_lockup_15_0`` in chain 15, stitched as ``DLLx1`` and resized by the repairs to ``DLLx3`` and
-``DLLx2``. The scan flops have only an inverting output, so a chain's polarity depends on its
-length, and chain 15 inverts while the others do not. Lengths, latches and polarities change with every stitch, so the
-test program must take them from the final netlist.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. In route-17, chain 7
+holds 967 scan flops, chains 3, 11 and 15 hold 965, chain 8 holds 962 and the other eleven 964 each, 15,428 in all
+(``make scan-flush`` on its final netlist). A lockup latch sits wherever a chain passes from one clock tree to
+another: two in route-17, ``scan_lockup_6_0`` in chain 6 (``mclk`` to ``fclk``) and ``scan_lockup_15_0`` in chain
+15 (``fclk`` to ``rclk``), stitched as ``DLLx1`` and resized by the repairs to ``DLLx3`` and ``DLLx2``. The scan
+flops have only an inverting output, so a chain's polarity depends on its length, and chains 3, 7, 11 and 15 invert
+while the others do not. Lengths, latches and polarities change with every stitch, so the test program must take
+them from the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -309,8 +312,8 @@ test program must take them from the final netlist.
      - strobed by the tester; gated with ``scan_en``
      - low
 
-The tester drives every input and strobes every output half a ``tclk`` period (5 ns) from the edge. In route-14
-shift setup had 4.16 ns to spare at SS, and shift hold 5.2 ps at FF (route-05 had missed it by 26.3 ps on 925
+The tester drives every input and strobes every output half a ``tclk`` period (5 ns) from the edge. In route-17
+shift setup had 4.19 ns to spare at SS, and shift hold 5.0 ps at FF (route-05 had missed it by 26.3 ps on 925
 endpoints, 922 of them behind functional input ports).
 
 Hand-off views
@@ -331,8 +334,9 @@ tool that consumes it, and a view that fails to read stops the target. The LEF r
 bad abstract (``tests/cases/handoff_abstract_bad.lef``, supply pins on M9 alone). The pin lists of the LEF, the
 three models and the netlist must agree, and ``MANIFEST`` lists every view with its size, checksum and source. The
 target runs one OpenROAD or OpenSTA session at a time on 3 threads (``HANDOFF_THREADS``), with about 2 GB at most,
-and took 20 minutes on route-14 (24 on route-13). Logs go to ``build/handoff/work/``. It also checks the final database's pins
-against ``flow/pin_order.csv`` (``scripts/pin_order.py``), after the check's own bad cases.
+and took about 17 minutes on route-17. Logs go to ``build/handoff/work/``. It also checks the final database's pins
+against ``flow/pin_order.csv`` (``scripts/pin_order.py``), after the check's own bad cases, and found route-17's
+3,340 pins with 0 differences.
 
 .. list-table::
    :header-rows: 1
@@ -341,12 +345,12 @@ against ``flow/pin_order.csv`` (``scripts/pin_order.py``), after the check's own
      - Content
      - Made by
      - Read back
-     - route-14
+     - route-17
    * - ``msch.gds``
      - layout as streamed, with filler and decap cells
      - copy of ``6_final.gds``
      - KLayout: one top cell ``msch``, as large as the LEF
-     - 157 MB
+     - 167 MB
    * - ``msch.lef``
      - abstract: signal pins on their layers, supply pins on the M8 and M9 straps, obstructions on M1 to M7
      - ``write_abstract_lef -bloat_occupied_layers`` (``scripts/handoff/abstract.tcl``)
@@ -361,13 +365,13 @@ against ``flow/pin_order.csv`` (``scripts/pin_order.py``), after the check's own
    * - ``msch.v``
      - netlist with scan, without supply ports and physical-only cells
      - copy of ``6_final.v``
-     - OpenSTA: links as ``msch``, 109,425 instances, 3,340 ports
-     - 14 MB
+     - OpenSTA: links as ``msch``, 113,391 instances, 3,340 ports
+     - 15 MB
    * - ``msch_SS.spef``, ``_TT``, ``_FF``
      - parasitics as sign-off extracts them; the kit has one rule set, so the three are equal
      - copy of sign-off's ``parasitics/CORNER.spef``; a missing one stops the target
      - OpenSTA on the netlist: every net with a load annotated
-     - 198 MB each
+     - 212 MB each
    * - ``msch_func.sdc``, ``msch_shift.sdc``
      - constraints of the two modes
      - copies from ``constraints/``
@@ -381,25 +385,25 @@ Three points need care when the views are used.
   derates and the 10% on the register files, so a chip that derates the ``msch`` instance counts them twice.
   ``VDD`` and ``VSS`` appear in them as inputs without arcs, as OpenSTA writes them. Each model is written in an
   OpenSTA session with that corner's libraries alone, since with several corners loaded the fast model takes the
-  slow corner's clock-to-output times and hides hold misses at the chip. In route-14's models the rising
-  clock-to-output arc of ``be_cmd_valid`` from ``mclk``, at the table's smallest slew and load, is 700.7 ps at SS,
-  516.6 ps at TT and 417.4 ps at FF (read from the three ``.lib`` files of ``make handoff`` on route-14).
+  slow corner's clock-to-output times and hides hold misses at the chip. In route-17's models the rising
+  clock-to-output arc of ``be_cmd_valid`` from ``mclk``, at the table's smallest load, is 660.6 ps at SS,
+  482.7 ps at TT and 383.8 ps at FF (read from the three ``.lib`` files of ``make handoff`` on route-17).
 - The SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``), which places each port delay at the
   register nearest the mean clock arrival. They are meant for the block's netlist with its SPEF, as the read-back
   reads them, and not for the Liberty model.
 - With the kit's own sequential library OpenSTA passes no clock edge through a clock gate whose test enable is held
-  high, so in shift it times only the registers outside the gated trees (982 endpoints in route-14's read-back, against
-  33,910 in sign-off). Sign-off times shift with a copy of that library without the clock gate's conditional arcs,
-  and a chip that times shift must do the same. On route-05 the same arcs moved the one input path into a clock-gate
-  enable in ``func`` by 4 ps; on route-14 the model sessions read the sign-off run's worst slack at every corner (setup
-  +15.8, +85.2 and +120.0 ps, hold +6.6, +5.8 and +5.2 ps at SS, TT and FF).
+  high, so in shift it times only the registers outside the gated trees (986 endpoints in route-17's read-back,
+  against 33,979 in sign-off). Sign-off times shift with a copy of that library without the clock gate's
+  conditional arcs, and a chip that times shift must do the same. On route-05 the same arcs moved the one input path
+  into a clock-gate enable in ``func`` by 4 ps. On route-17 the model sessions read hold +10.5, +8.0 and +5.0 ps at
+  SS, TT and FF, as sign-off did, and setup +5.5, +89.6 and +123.4 ps against sign-off's +5.5, +88.7 and +122.9 ps.
 
-The run's timing and hold-buffer summaries are generated beside its record: ``make timing-summary RUN=route-14``
-writes ``runs/route-14/timing-summary.txt`` from the sign-off reports and the run's ``targets.csv``, and ``make
-hold-summary RUN=route-14`` writes ``runs/route-14/hold-summary.txt`` from the final, tree and global-route
-databases. route-14 has 10,931 hold buffers, 5.47% of the standard-cell area: 6,548 placed by the repair after the
-tree, 4,022 by the repair on the global route and 361 by the ECO (``runs/route-14/hold-summary.txt``). By domain,
-7,485 feed ``fclk`` registers, 2,989 ``mclk``, 177 ``rclk`` and 280 registers of more than one clock.
+The run's timing and hold-buffer summaries are generated beside its record: ``make timing-summary RUN=route-17``
+writes ``runs/route-17/timing-summary.txt`` from the sign-off reports and the run's ``targets.csv``, and ``make
+hold-summary RUN=route-17`` writes ``runs/route-17/hold-summary.txt`` from the final, tree and global-route
+databases. route-17 has 12,602 hold buffers, 6.16% of the standard-cell area: 6,358 placed by the repair after the
+tree, 5,876 by the repair on the global route and 368 by the ECO (``runs/route-17/hold-summary.txt``). By domain,
+9,093 feed ``fclk`` registers, 3,127 ``mclk``, 247 ``rclk`` and 135 registers of more than one clock.
 
 Estimates
 =========
@@ -412,15 +416,20 @@ the IR drop, which take 3 mW per register file as the specification assumes.
 Open items
 ==========
 
-Release 1.0 is commit 1afc533 (run route-14). ``signoff run --release`` on its final database gives SIGNOFF PASS,
-with the clock slew at TT met (48.3 ps against 60). The block is not signed off for clock insertion:
+Release 1.0 is commit 1afc533 (run route-14), and it stays the last release, so the route-17 views described here
+are not released ones. On route-17's final database the whole sign-off run gives SIGNOFF PASS (27 checks passed),
+and so does ``signoff run --release`` (28 checks passed, the recorded figures included), with the clock slew at TT
+met (43.8 ps against 60). ``make targets`` meets the clock skew in every domain (``mclk`` 62.87, ``fclk`` 42.5,
+``rclk`` 6.13 and ``tclk`` 62.87 ps against 80). The block is not signed off for clock insertion:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - route-14
+     - route-17
    * - clock insertion
-     - 455.8 to 522.4 ps at SS against 350 in every domain, missed by three attempts (``signoff/pending``)
+     - ``mclk`` 476.91, ``fclk`` 469.0, ``rclk`` 435.14 and ``tclk`` 517.75 ps at SS against 350, missed by three
+       attempts (``signoff/pending``)
    * - clean rebuild
-     - ``make signoff`` has not run from a clean checkout; route-14 resumed the ECO after route-13's third round
+     - ``make signoff`` ran from a clean checkout to the end at b204a58, but its clock tree stage was stopped once and
+       run again from the kept placement, so a rebuild in one go is not shown to repeat route-17's database

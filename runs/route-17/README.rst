@@ -160,3 +160,15 @@ is below it in every domain.
 tree, 5,876 on the global route and 368 from the ECO. It names commit b204a58-dirty because the clone's
 ``runs/signoff.csv`` had been rewritten by the sign-off run; the database is b204a58's. ``layout.png`` is the final
 database.
+
+The release run and the hand-off views
+======================================
+
+``signoff run signoff/msch.toml -D flow=build/flow -j 8 --release --out build/signoff/release17`` on the same
+database, beside the hand-off (22:38 to about 23:37 UTC): **SIGNOFF PASS** ("28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults"), with ``record`` passing against the figures that the whole run wrote
+(``runs/signoff.csv``).
+
+``make handoff FLOW_WORK=build/flow SIGNOFF_OUT=build/signoff/msch`` built and read back every view (11 in
+``build/handoff``), and the pin-order check found 3,340 pins against 3,340 rows with 0 differences after failing
+on its bad cases. ``doc/integration.rst`` gives route-17's figures.

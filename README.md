@@ -27,7 +27,7 @@ domain is in reset, mixed-class page-hit throughput, and the round-robin order o
 is run route-17 (b204a58, `make signoff` from a clean checkout, restarted once at the clock tree, runs/route-17), which also puts repeaters
 on the clock tree's wires over 100 um. The ECO met setup, hold and the clock slew at TT after two rounds, and **the
 whole sign-off run on its final database gives SIGNOFF PASS (27 checks passed)**, with setup +5.5 ps at func SS
-(mclk) and hold +5.0 ps (func and shift FF). Clock skew is met in every domain (62.87 ps at worst). As on release 1.0,
+(mclk) and hold +5.0 ps (func and shift FF); `signoff run --release` on it gives SIGNOFF PASS (28 checks). Clock skew is met in every domain (62.87 ps at worst). As on release 1.0,
 the design is **not signed off for clock insertion** (435.1 to 517.8 ps against 350, each domain below release
 1.0's), which stands in `signoff/pending`. Its netlist is 2.7% larger than release 1.0's, so it fills 53.0% of the
 frozen core at the floorplan. The figures below are route-17's unless they name route-14, which is release 1.0's
@@ -124,8 +124,9 @@ Closed:
 - the project's own scripts for the targets that sign-off does not measure (`doc/targets.rst`), the four-state
   reset simulation, the estimate-gap measurement and the hand-off summaries, each with a bad case that it is seen
   to fail on;
-- the hand-off views and their read-back (`make handoff`, built and read on route-14's final database), the pin-order
-  check against the final database, and `doc/integration.rst`;
+- the hand-off views and their read-back (`make handoff`, built and read on route-17's final database in about 17
+  minutes), the pin-order check against the final database (3,340 pins, 0 differences), and `doc/integration.rst`
+  on route-17;
 - on route-13's final database (route-14's agree), in the whole sign-off run: setup and hold in both modes at SS, TT and FF (worst
   +11.2 and +5.2 ps), electrical (worst slew 301.6 ps against 320), the port-register windows, drc on the sampled
   windows, lvs, routing, static IR drop (2.75% worst against 3%), and idle power by the project's script (13.50%).
@@ -135,7 +136,8 @@ Closed:
   hand-off views rebuilt and read back with the pin-order check (0 differences);
 - route-17, the layout of the RTL with every repair after release 1.0: `make signoff` from a clean checkout ran to
   the end at b204a58, from the kept placement after one restart of the tree stage, and the whole sign-off run gave
-  SIGNOFF PASS (27 checks), with clock skew met in every domain.
+  SIGNOFF PASS (27 checks), with clock skew met in every domain; `signoff run --release` on the same database
+  gave SIGNOFF PASS (28 checks, the recorded figures included). Release 1.0 stays the last release.
   Route-17's ECO needed no listed clock leaf move. The move that route-16 needed stays in `flow/eco_clock.tcl`
   (`clock_leaf_moves`, empty now) and runs, with route-16's pair, at commit 5a5fc82.
 
