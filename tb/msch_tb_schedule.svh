@@ -148,13 +148,15 @@
   endfunction
 
   // Page-hit RDs, held by the write-to-read turnaround after a WR of the
-  // port granted last
-  task automatic round_robin_reads(string what, int last, bit [PORTS-1:0] members, int column, int settle);
+  // port granted last: one single-burst read of each port of the set, of the
+  // class given for that port. Returns the ports in the order of their RDs.
+  task automatic tied_reads(int last, bit [PORTS-1:0] members, int classes [PORTS], int column, int settle,
+                            output int issued [$]);
     int write_rid;
     int rids [$];
-    int issued [$];
     longint allowed;
 
+    issued.delete();
     write_rid = plan(last, 1, make_addr(last, 1530, 4 * last + 2, column), 0, 0, 24'd0, 0);
     wait_issued(write_rid);
     allowed = after(rq_issue_cycle[write_rid], F_WTR);
@@ -162,7 +164,7 @@
     clear_command_log();
     command_log_active = 1;
     for (int port = 0; port < PORTS; port++) begin
-      if (members[port]) rids.push_back(plan(port, 0, make_addr(port, 1530, 4 * port + 2, column + 1), 0, 0, 24'd0, 0));
+      if (members[port]) rids.push_back(plan(port, 0, make_addr(port, 1530, 4 * port + 2, column + 1), 0, 0, 24'd0, classes[port]));
     end
     foreach (rids[index]) wait_issued(rids[index]);
     command_log_active = 0;
@@ -172,6 +174,11 @@
       if (log_op[index] == OP_RD && log_rid[index] >= rids[0] && log_rid[index] <= rids[rids.size() - 1])
         issued.push_back(rq_port[log_rid[index]]);
     end
+  endtask
+
+  task automatic round_robin_reads(string what, int last, bit [PORTS-1:0] members, int column, int settle);
+    int issued [$];
+    tied_reads(last, members, '{0, 0, 0, 0}, column, settle, issued);
     check_round_robin(what, last, members, issued);
   endtask
 
@@ -281,6 +288,117 @@
     set_register(REG_STARVE, saved_starve);
     wait_settled();
     $display("round robin: %0d ties checked", ties);
+  endtask
+
+  // Class force of the QOS register: a forced port's bursts take the class
+  // given there in place of their requests' P_cmd_qos; without the force bit
+  // the class bits have no effect. Page-hit RDs of the ports, tied in age and
+  // held by t_wtr as in the round-robin case, must issue by the class in
+  // force, higher first, and among equal classes by round robin from the
+  // port after the one granted last, which each grant moves on.
+  function automatic void check_class_order(int last, bit [PORTS-1:0] members, int classes [PORTS], logic [15:0] qos,
+                                            int issued [$]);
+    int expected [$];
+    int in_force [PORTS];
+    bit [PORTS-1:0] waiting;
+    int granted;
+    int pick;
+    int candidate;
+    int first;
+    string requested;
+    string seen;
+    string wanted;
+    bit wrong;
+
+    requested = "";
+    for (int port = 0; port < PORTS; port++) begin
+      in_force[port] = qos[4 * port + 2] ? int'(qos[4 * port +: 2]) : classes[port];
+      if (members[port]) requested = {requested, $sformatf(" %s %0d", port_name(port), classes[port])};
+    end
+    // each grant picks the highest class left, the first such port after
+    // the one granted before it
+    waiting = members;
+    granted = last;
+    while (waiting != 0) begin
+      pick = -1;
+      for (int step = 1; step <= PORTS; step++) begin
+        candidate = (granted + step) % PORTS;
+        if (waiting[candidate] && (pick < 0 || in_force[candidate] > in_force[pick])) pick = candidate;
+      end
+      expected.push_back(pick);
+      waiting[pick] = 0;
+      granted = pick;
+    end
+    if (inject_now("class_force") && issued.size() > 1) begin
+      first = issued[0];
+      issued[0] = issued[1];
+      issued[1] = first;
+    end
+
+    seen = "";
+    wanted = "";
+    wrong = issued.size() != expected.size();
+    foreach (expected[index]) begin
+      wanted = {wanted, " ", port_name(expected[index])};
+      if (index < issued.size() && issued[index] != expected[index]) wrong = 1;
+    end
+    foreach (issued[index]) seen = {seen, " ", port_name(issued[index])};
+    $display("class force: QOS %h, requested classes%s, %s granted last, order%s", qos, requested, port_name(last), seen);
+    if (wrong)
+      fail($sformatf("class force: QOS %h, requested classes%s, %s granted last: issued in the order%s, the classes in force give%s",
+                     qos, requested, port_name(last), seen, wanted));
+  endfunction
+
+  // A QOS write is in force in fclk at most 5 rclk cycles plus 9 cycles of
+  // the slower data clock after its reg_ack
+  task automatic set_qos(logic [15:0] qos);
+    set_register(REG_QOS, {16'd0, qos});
+    while (now_ns() < last_write_ack_ns + copy_bound_ns(5)) @(posedge fclk);
+    wait_settled();
+  endtask
+
+  task automatic class_force_reads(int last, bit [PORTS-1:0] members, int classes [PORTS], logic [15:0] qos, int column);
+    int issued [$];
+    set_qos(qos);
+    tied_reads(last, members, classes, column, 3, issued);
+    check_class_order(last, members, classes, qos, issued);
+  endtask
+
+  task automatic test_class_force();
+    logic [31:0] saved_turn;
+    logic [31:0] saved_refresh;
+    logic [31:0] saved_starve;
+
+    saved_turn = reg_shadow[REG_TIMING_TURN];
+    saved_refresh = reg_shadow[REG_REFRESH];
+    saved_starve = reg_shadow[REG_STARVE];
+    set_register(REG_REFRESH, refresh_value(3510, 0, 0));
+    set_register(REG_STARVE, 32'd0);
+    set_register(REG_PAGE, 32'd0);
+    set_register(REG_TIMING_TURN, turn_with_wtr(24));
+    wait_settled();
+
+    // one open row per port
+    for (int port = 0; port < PORTS; port++) void'(plan(port, 0, make_addr(port, 1530, 4 * port + 2, 0), 0, 0, 24'd0, 0));
+    wait_drained();
+
+    // dec forced up to class 2 and gpu to class 1
+    class_force_reads(0, 4'b1111, '{0, 0, 0, 0}, 16'h0506, 2);
+    // dsp forced down to class 0 from 3, cpu up to 3 from 0
+    class_force_reads(2, 4'b1111, '{3, 3, 1, 0}, 16'h7040, 4);
+    // class bits without force bits leave the requested classes
+    class_force_reads(1, 4'b1111, '{0, 2, 1, 0}, 16'h3333, 6);
+    // dec forced to the class of dsp's requests: round robin between them
+    class_force_reads(3, 4'b0011, '{0, 3, 0, 0}, 16'h0007, 8);
+    // force cleared again
+    class_force_reads(0, 4'b1111, '{1, 0, 0, 2}, 16'h0000, 10);
+    wait_drained();
+
+    set_qos(16'(reg_default(REG_QOS)));
+    set_register(REG_TIMING_TURN, saved_turn);
+    set_register(REG_STARVE, saved_starve);
+    set_register(REG_REFRESH, saved_refresh);
+    wait_settled();
   endtask
 
   // Closed-page policy with a single page hit per bank. One request of eight

@@ -718,9 +718,10 @@
     test_page_entries();
     test_tie_order();
     test_round_robin();
+    test_class_force();
     test_mixed_class_hits(24, 8);
     test_mixed_class_hits(80, 8);
-    finish_test("class-0 read behind a class-3 page-hit stream to its bank, class-0 write behind class-3 reads of eight banks, starvation bound and refresh spacing; page-hit streams of every port to four banks each under the closed-page policy keep their rows open, and so does a single hit in each queue entry of every port; equal page hits of the four ports issue oldest first; equal keys of two to four ports (page-hit RDs, starved page-hit RDs, ACTs after a REFAB) go round robin from the port after the one granted last; page hits of two ports with classes alternating within each port at one RD every two cycles, read latency 24 and 80");
+    finish_test("class-0 read behind a class-3 page-hit stream to its bank, class-0 write behind class-3 reads of eight banks, starvation bound and refresh spacing; page-hit streams of every port to four banks each under the closed-page policy keep their rows open, and so does a single hit in each queue entry of every port; equal page hits of the four ports issue oldest first; equal keys of two to four ports (page-hit RDs, starved page-hit RDs, ACTs after a REFAB) go round robin from the port after the one granted last; page-hit RDs of the ports tied in age issue by the class in force, with classes forced up and down in the QOS register, class bits without the force bit, a forced class equal to another port's requested class, and the force cleared again; page hits of two ports with classes alternating within each port at one RD every two cycles, read latency 24 and 80");
   endtask
 
   // Page-hit reads of dec and dsp, each in an open row of its own bank, in
