@@ -18,7 +18,7 @@ report() {
     echo "ci: $name FAILED in $seconds s; last lines of $log:"
     tail -25 "$log"
   fi
-  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF |^selftest: " "$log" || true
+  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF |^selftest: |^bench-mutants: |^caught |^SURVIVED " "$log" || true
 }
 
 step() {
@@ -39,9 +39,11 @@ checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 function_out=build/signoff/ci-function
 
 # Function checks, then the bench's own fault cases on the bench they built
-rm -f build/ci/function.result build/ci/bench-selftest.result
+rm -f build/ci/function.result build/ci/bench-selftest.result build/ci/bench-mutants.result \
+  build/ci/bench-mutants-self-test.result
 echo "ci: function: signoff run --only $checks -j $function_jobs, in the background"
 echo "ci: bench-selftest: tb/selftest.sh, after the function checks"
+echo "ci: bench-mutants, bench-mutants-self-test: the bench on one-line RTL changes it must catch, after the self-test"
 (
   start=$SECONDS
   signoff run signoff/msch.toml -j "$function_jobs" --only "$checks" --out "$function_out" > build/ci/function.log 2>&1
@@ -49,6 +51,11 @@ echo "ci: bench-selftest: tb/selftest.sh, after the function checks"
   start=$SECONDS
   tb/selftest.sh "$function_out/bench/obj/bench" > build/ci/bench-selftest.log 2>&1
   echo "$? $((SECONDS - start))" > build/ci/bench-selftest.result
+  for name in bench-mutants bench-mutants-self-test; do
+    start=$SECONDS
+    make "$name" NUM_CORES="$function_jobs" > "build/ci/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "build/ci/$name.result"
+  done
 ) &
 background=$!
 trap 'kill "$background" 2>/dev/null' INT TERM
@@ -63,7 +70,7 @@ step early make global-place-early NUM_CORES="$flow_jobs"
 
 # Background results; a missing result counts as a failure
 wait "$background"
-for name in function bench-selftest; do
+for name in function bench-selftest bench-mutants bench-mutants-self-test; do
   if [ -r "build/ci/$name.result" ]; then
     read -r status seconds < "build/ci/$name.result"
   else

@@ -71,3 +71,21 @@ macro-check-self-test:
 	[ "$$small" -eq 1 ] && [ "$$large" -eq 1 ] \
 	  || { echo "macro-check: $$small and $$large reports on the bad case, expected 1 and 1 (log $(MUTANT_WORK)/macro-check/bad.log)"; exit 1; }
 	@echo "macro-check: the models report both bad writes of their bad case"
+
+# One-line RTL changes that the bench must catch, each in a copy of the sources (tests/mutants/bench_mutants.txt),
+# and the self-test: a change to a comment must be reported as surviving.
+BENCH_MUTANT_CASES ?= $(MUTANT_DIR)/bench_mutants.txt
+BENCH_MUTANT_SELF_TEST_CASE = tests/cases/bench_mutants_survivor.txt
+
+.PHONY: bench-mutants bench-mutants-self-test
+bench-mutants:
+	NUM_CORES=$(NUM_CORES) $(MUTANT_DIR)/bench_mutants.sh $(BENCH_MUTANT_CASES) $(MUTANT_WORK)/bench
+
+bench-mutants-self-test:
+	@mkdir -p $(MUTANT_WORK)
+	@NUM_CORES=$(NUM_CORES) $(MUTANT_DIR)/bench_mutants.sh $(BENCH_MUTANT_SELF_TEST_CASE) $(MUTANT_WORK)/bench-self-test \
+	  > $(MUTANT_WORK)/bench-self-test.log 2>&1; \
+	code=$$?; cat $(MUTANT_WORK)/bench-self-test.log; \
+	[ $$code -ne 0 ] && grep -q '^SURVIVED ' $(MUTANT_WORK)/bench-self-test.log \
+	  || { echo "bench-mutants: self-test: the comment change was not reported as surviving"; exit 1; }
+	@echo "bench-mutants: self-test fails as it must"
