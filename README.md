@@ -23,7 +23,8 @@ missed and which stays in `signoff/pending`. Timing is at SS with 5% derates and
 Since release 1.0 the RTL has five repairs and one change of the queue's pick, each with its bench case (commits
 ffeff4f, d96a22c, ae8f6f1 and 7f0003a, cases 4af47a1, 46a8831 and 204a9d8): write data under a change of `t_wdata`,
 the wait after an `mclk` reset, `fclk` resets shorter than an `mclk` period, register writes made while a data
-domain is in reset, mixed-class page-hit throughput, and the round-robin order of ports whose bursts tie. Its layout
+domain is in reset, mixed-class page-hit throughput, and the round-robin order of ports whose bursts tie. The bench
+also checks the QOS register's class force at the ports (e7945bf, no RTL change). The RTL's layout
 is run route-17 (b204a58, `make signoff` from a clean checkout, restarted once at the clock tree, runs/route-17), which also puts repeaters
 on the clock tree's wires over 100 um. The ECO met setup, hold and the clock slew at TT after two rounds, and **the
 whole sign-off run on its final database gives SIGNOFF PASS (27 checks passed)**, with setup +5.5 ps at func SS
@@ -37,8 +38,8 @@ layout.
 |---|---|---|---|
 | page-hit read throughput, two ports | at most 200 cycles per 100 bursts | 200; also 200 with classes mixed within each port, read data in order after 24 and after 80 cycles | bench `test=workload` and `test=starve`, whole sign-off run on route-17, b204a58 |
 | idle-channel page hit, queue entry to back end | at most 6 mclk cycles | 3 (7 from port acceptance) | bench `test=idle_hit`, whole sign-off run on route-17, b204a58 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved to change no output (`make mutant-proof`) | whole sign-off run on route-17, b204a58; `signoff run --only` at 204a9d8 |
-| bench coverage | 90% of lines and branches | 99.66% of lines, 99.24% of branches | whole sign-off run on route-17, b204a58; `signoff run --only` at 204a9d8 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved to change no output (`make mutant-proof`) | whole sign-off run on route-17, b204a58; `signoff run --only` at e7945bf |
+| bench coverage | 90% of lines and branches | 99.66% of lines, 99.24% of branches | whole sign-off run on route-17, b204a58; `signoff run --only` at e7945bf |
 | setup, both modes | met at SS and FF | route-17, whole sign-off run: met in every mode and corner, func SS +5.5 ps (mclk) and +10.4 ps (fclk); route-14 +15.8 and +19.5 ps | `make signoff` on route-17, b204a58; route-14, 8a32300 |
 | hold, both modes | met at FF | route-17: met in every mode and corner, +5.0 ps at func and shift FF; route-14 +5.2 ps at FF | `make signoff` on route-17, b204a58; route-14, 8a32300 |
 | clock skew per domain | at most 80 ps | route-17, routed and extracted: mclk 62.87, fclk 42.5, rclk 6.13, tclk 62.87 ps over the three trees; route-14: 54.49, 51.31, 18.34, 58.82 ps | `make targets` on route-17, b204a58; route-14, 8a32300 |
@@ -60,7 +61,7 @@ with a 10% derate and are estimates.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: lock, design, bench, mutants and coverage on the RTL (`signoff run --only`), in the background beside synthesis and a legalized global placement with scan chains, the floorplan and scan check and `signoff run --early` on that placement, then the bench's own fault cases; it ends on a line `ci: N passed, N failed` |
+| `make ci` | the test command that `.ci/run` calls: lock, design, bench, mutants and coverage on the RTL (`signoff run --only`), in the background beside synthesis and a legalized global placement with scan chains, the floorplan and scan check and `signoff run --early` on that placement, then the bench's own fault cases, the bench on the listed one-line RTL changes (`make bench-mutants`) and its self-test; it ends on a line `ci: N passed, N failed` |
 | `make test` | the bench on the RTL, as sign-off runs it |
 | `make place` | synthesis, scan flops and scan-enable tree, floorplan with the clock cluster at the centre, pins, power grid, placement and the sixteen scan chains |
 | `make cts` | clock trees, then timing repair on the saved tree (`flow/cts_repair.tcl`) |
@@ -75,6 +76,7 @@ with a 10% derate and are estimates.
 | `make handoff` | the hand-off views of the final database into `build/handoff`: GDS, LEF abstract, func Liberty models at SS, TT and FF, netlist, sign-off's SPEF and both SDCs, each read back by the tool that consumes it (`doc/integration.rst`) |
 | `make timing-summary RUN=...`, `make hold-summary RUN=...` | per-corner timing and hold-buffer summaries of a run's sign-off reports and database, into its record |
 | `make mutant-proof` | the proof that the tracker's gate enable without its column timers changes no output, and its self-test (`tests/mutants/README.rst`; not run in CI) |
+| `make bench-mutants`, `make bench-mutants-self-test` | the bench, as `make test` builds it, on each one-line RTL change of `tests/mutants/bench_mutants.txt` in a copy of the sources: each must fail its named run with the listed text; the self-test's change to a comment must be reported as surviving (in CI) |
 | `make macro-check-self-test` | the register-file models' pin timing check on its bad case (in CI) |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`; not run in CI) |
 
@@ -102,7 +104,8 @@ Tcl (`tclsh`) and, for `make model`, Rumur. `.ci/run` checks that they are prese
 RTL freeze: commit d8c8bdf. From there on an RTL change needs a reason from a report, a review or a failing test,
 and coverage runs in CI (it has run there since a568ece). The repairs after release 1.0 (ffeff4f, d96a22c, ae8f6f1,
 7f0003a) each have a bench case that fails on the RTL before them (4af47a1 and 204a9d8; 46a8831 adds cases for two
-mutants that survived them).
+mutants that survived them). e7945bf adds the class-force case for a one-line fault that passed every test at
+df24594: `msch_regs` without its load of the snapshot's fclk half, which `make bench-mutants` now shows caught.
 
 Closed:
 - the interface and the specification (`doc/`), the review table with R1 to R13 and S1 to S5, the Murphi models;
@@ -163,7 +166,10 @@ Open (each with its figure in `signoff/pending`):
   and timing margins rather than seeing them inside the block, covers three-port ties only twice, checks starved
   ties at one starvation limit and ACT ties without starvation, and has no ties between WRs or between PREs; it
   restores the refresh setting without clearing its enable, because the bench's DRAM model fails an ACT after a PREA
-  whose REFAB was dropped when refresh was turned off, which the specification allows;
+  whose REFAB was dropped when refresh was turned off, which the specification allows; the class-force case
+  (`test_class_force`) checks five ties of page-hit RDs only (no WRs, no ACTs or PREs), changes QOS only while no
+  burst of the tied ports is queued or being cut (never within a request), and rests on acceptance times for its
+  equal ages as the round-robin case does;
 - on release 1.0's RTL the P2 loop meets setup after the ECO's rounds (+15.8 ps at SS on route-14), but only there: the global route's
   repair left -11.0 ps and the routed, extracted design -45.12 ps before the ECO. On route-12 the estimate's layer
   values hold within 6% against the extraction, and the gap on the P2 paths (39.7 ps on average) lies in their nets'
